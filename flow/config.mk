@@ -97,10 +97,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------
 
-# pre_cts.tcl moves the clock multiplexers to their pins and takes the
-# macro clock pins off the clock nets, post_cts.tcl hangs them on the
-# finished tree and repairs timing against the port budgets, which only
-# exist once the tree does
+# pre_cts.tcl fixes the clock multiplexers at their pins and takes the
+# macro clock pins off the clock nets. post_cts.tcl rebuilds the link
+# tree (link_tree.tcl) and the core gates' branches (core_tree.tcl),
+# hangs the macro clock pins on the trees and repairs hold against the
+# port budgets, which only exist once the tree does.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -115,6 +116,8 @@ export HOLD_SLACK_MARGIN = 15
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # post_global_route.tcl repairs hold on the routed estimate in place of
 # the flow's repair, and names the new buffers by cause

@@ -23,6 +23,9 @@ set ::clock_tree_built 1
 source $::env(SANOK_FLOW_SDC)
 estimate_parasitics -placement
 
+# The core gates are rebuilt on the timed tree
+source [file join $flow_dir core_tree.tcl]
+
 # ----------------------------------------------------------------------
 # Macro clock pins onto the register trees
 # ----------------------------------------------------------------------
@@ -160,7 +163,21 @@ foreach entry $macro_pins {
 detailed_placement
 
 # ----------------------------------------------------------------------
-# Timing repair
+# Setup repair
+# ----------------------------------------------------------------------
+
+# Setup is repaired on the built tree before any hold cell goes in, so
+# that the hold cells below are refused where a path has no setup slack
+# to give. In the first pass, hold repair with setup violations allowed
+# put 100 to 120 ps delay cells on order-queue paths that then missed
+# setup by 245 ps.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+
+# ----------------------------------------------------------------------
+# Hold cells
 # ----------------------------------------------------------------------
 
 # The HB delay cells are the smallest way to add hold delay. The platform
@@ -169,16 +186,12 @@ detailed_placement
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 
-# ----------------------------------------------------------------------
-# Receive port hold
-# ----------------------------------------------------------------------
-
-# The adapter holds its data 60 ps after the clock edge at the pin, and
+# Receive port hold. The adapter holds its data 60 ps after the clock edge at the pin, and
 # receive hold is worst at SS, where the link tree is slowest. Each D2D
 # input register gets a chain of HB4 delay cells in front of its D pin,
 # sized from its hold slack at SS, in two rounds.
 set receive_cell  HB4xp67_ASAP7_75t_R
-set receive_delay 65.0
+set receive_delay 75.0
 set receive_pins {}
 foreach cell [get_fanout -from [get_ports {d2d_rx_* d2d_tx_credit}] -flat -only_cells -endpoints_only] {
   set pin [sta::find_pin "[get_full_name $cell]/D"]
@@ -202,11 +215,7 @@ for {set round 0} {$round < 2} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------
-# Scan and macro input hold
-# ----------------------------------------------------------------------
-
-# Most hold misses are on scan inputs (a QN wired to the next SI across
+# Scan and macro input hold. Most hold misses are on scan inputs (a QN wired to the next SI across
 # two clock-gate branches) and on macro inputs (50 ps of hold). The
 # resizer takes them one endpoint a second, so they are padded here from
 # each pin's slack at both corners, with the smallest HB cell that covers
@@ -260,15 +269,9 @@ puts "Hold cells placed by slack: $padded"
 detailed_placement
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------
-
-# The resizer takes what is left. Only hold is repaired here: setup
-# repair on this tree spent over 100 iterations on the clock gate enables
-# (u_hash.u_live1_gate, 155 to 205 ps short) and moved neither WNS nor
-# TNS.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+# Hold repair. The resizer takes what is left, and leaves a hold miss
+# where a delay cell would break setup.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 name_hold_cells
 
 detailed_placement

@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------
+# clock_queries.tcl   Clock arrival and tree queries for the hooks
+# ----------------------------------------------------------------------
+
+# Latest rising clock edge at a pin, in ps after the clock's own edge,
+# at one corner. Scan clock arrivals are left out.
+proc clock_arrival {name corner} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} { error "clock_arrival: no pin $name" }
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]} continue
+    if {$path_corner ne $corner || $clock eq "scan_clk"} continue
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  if {$latest eq ""} { error "clock_arrival: no clock reaches $name at $corner" }
+  return $latest
+}
+
+# Nets of one tree below its root multiplexer, and the clock pins of
+# its registers, through buffers, inverters and clock gates. Only nets
+# ahead of the gates can feed a macro.
+proc clock_tree {mux} {
+  set nets {}
+  set sinks {}
+  set queue [list [list [[$mux findITerm Y] getNet] 1]]
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net ungated
+    set queue [lrange $queue 1 end]
+    # The tree builder's dummy loads drive nothing
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {$ungated} { lappend nets $net }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $ungated]
+      } elseif {[string match ICG* $master]} {
+        lappend queue [list [[$inst findITerm GCLK] getNet] 0]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+# Distance in um from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nearest 1e9
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok px py
+    if {!$ok} continue
+    set nearest [expr {min($nearest, (abs($px - $x) + abs($py - $y)) / double($dbu))}]
+  }
+  return $nearest
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+
+# A cell fixed on the nearest row to a point, stepped along the row past
+# the fixed cells already there
+proc fix_on_row {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row] }
+  }
+  set row [lindex $best 1]
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set y [[$row getBBox] yMin]
+
+  # Fixed cells on the row (taps, other roots) are stepped around
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$other getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y} { lappend taken [list [$box xMin] [$box xMax]] }
+  }
+  set start [expr {$origin + (($x - $origin) / $site) * $site}]
+  for {set step 0} {$step < 200} {incr step} {
+    set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+    set free 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
+    }
+    if {$free} break
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# One buffer driving the given loads of a net, at their centre. The
+# cells are made in the database directly: this runs after the flow has
+# estimated parasitics, and the resizer's insert_buffer then stops on
+# the nets changed here (EST-0104).
+proc buffer_loads {loads master prefix} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set index 0
+  while {[$block findInst $prefix$index] ne "NULL"} { incr index }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix$index]
+  set output [odb::dbNet_create $block ${prefix}net$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Sinks below a net through buffers, which are collected
+# for removal. Clock gates are sinks here.
+proc collect_sinks {net sinks_name buffers_name} {
+  upvar 1 $sinks_name sinks $buffers_name buffers
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { collect_sinks $out sinks buffers }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
