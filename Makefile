@@ -30,7 +30,7 @@ VIEWS       := $(CURDIR)/build/views
 PYTHON      ?= python3
 CHECK_ODB   := $(BUILD)/results/6_final.odb
 
-.PHONY: model synth floorplan place cts grt route final views signoff clean
+.PHONY: model synth floorplan place cts grt route final views signoff signoff-checks clean
 
 model:
 	$(MAKE) -C model
@@ -77,16 +77,27 @@ views:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The whole flow from synthesis to GDS, then the sign-off command and the
-# project's own checks on the final database
+# The whole flow from synthesis to GDS and the hand-off views, then the
+# sign-off command and the project's own checks on the final database.
+# Every check runs even when one before it fails, and the target fails
+# at the end, naming the checks that failed.
 -include flow/own_checks.mk
 
 signoff:
-	$(MAKE) synth floorplan place cts grt route final
-	signoff run signoff/sanok_rcu.toml
-	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB)
-	$(PYTHON) scripts/reset_sim.py
-	$(MAKE) check-clock-tree check-hold-cells check-vt CHECK_ODB=$(CHECK_ODB)
+	$(MAKE) synth floorplan place cts grt route final views
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@failed=""; \
+	signoff run signoff/sanok_rcu.toml || failed="$$failed signoff"; \
+	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_ODB) || failed="$$failed scan_shift_sim"; \
+	$(PYTHON) scripts/reset_sim.py || failed="$$failed reset_sim"; \
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_ODB) || failed="$$failed check_floorplan"; \
+	$(MAKE) check-vt CHECK_ODB=$(CHECK_ODB) || failed="$$failed vt_share"; \
+	$(MAKE) check-hold-cells CHECK_ODB=$(CHECK_ODB) || failed="$$failed hold_cells"; \
+	$(MAKE) check-clock-tree CHECK_ODB=$(CHECK_ODB) || failed="$$failed clock_tree"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean:
 	rm -rf $(BUILD)

@@ -183,6 +183,12 @@ def testbench(top, ports, cycles, out):
     lines = ["`timescale 1ns/10ps", "module scan_shift_tb;", "  reg scan_clk = 1'b0;", f"  reg [{CHAINS - 1}:0] scan_in;",
              f"  wire [{CHAINS - 1}:0] scan_out;", f"  reg [{CHAINS - 1}:0] pattern [0:{cycles - 1}];", "  integer cycle;"]
     connections = []
+    # Every other input, functional clocks included, takes a new random
+    # value each cycle. The shift constraints drop hold checks into D
+    # pins from other domains because a scan flip-flop ignores D while
+    # scan_en is 1, and a chain that returns its pattern under moving D
+    # pins shows that.
+    randomised = []
     for direction, name, msb, lsb in ports:
         width = 1 if msb is None else abs(int(msb) - int(lsb)) + 1
         if name in ("scan_clk", "scan_in", "scan_out"):
@@ -190,13 +196,19 @@ def testbench(top, ports, cycles, out):
         elif direction == "output":
             lines.append(f"  wire [{width - 1}:0] unused_{name};")
             connections.append(f".{name}(unused_{name})")
+        elif name in held:
+            connections.append(f".{name}({held[name]})")
         else:
-            connections.append(f".{name}({held.get(name, f'{width}' + chr(39) + 'b0')})")
+            lines.append(f"  reg [{width - 1}:0] random_{name};")
+            connections.append(f".{name}(random_{name})")
+            randomised.append((name, width))
+    moves = [f"      random_{name} = {{{', '.join(['$urandom'] * ((width + 31) // 32))}}};" for name, width in randomised]
     lines += [f"  {top} dut ({', '.join(connections)});",
               "  initial begin",
               '    $readmemb("pattern.mem", pattern);',
               f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
               "      scan_in = pattern[cycle];",
+              *moves,
               "      #5 scan_clk = 1'b1;",
               '      #2 $display("OUT %b", scan_out);',
               "      #3 scan_clk = 1'b0;",
