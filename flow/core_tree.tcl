@@ -100,10 +100,20 @@ estimate_parasitics -placement
 set gate_ancestors {}
 foreach gate $gates {
   set net [[$gate findITerm CLK] getNet]
-  while {$net ne $core_root} {
-    set driver [[net_driver $net] getInst]
+  while {$net ne "NULL" && $net ne $core_root} {
+    set output [net_driver $net]
+    if {$output eq "NULL"} {
+      puts "Core tree: clock net [$net getName] of [$gate getName] has no driving cell"
+      break
+    }
+    set driver [$output getInst]
     dict set gate_ancestors [$driver getName] 1
-    set net [[$driver findITerm A] getNet]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      puts "Core tree: [$gate getName] is clocked through [$driver getName] ([[$driver getMaster] getName])"
+      break
+    }
+    set net [$input getNet]
   }
 }
 set chain {}
