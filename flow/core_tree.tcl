@@ -119,7 +119,10 @@ foreach gate $gates {
 set chain {}
 foreach buffer $ahead {
   if {[dict exists $gate_ancestors [$buffer getName]]} continue
-  set loads [input_loads [[$buffer findITerm Y] getNet]]
+  # The tree builder's dummy loads drive nothing
+  set out [[$buffer findITerm Y] getNet]
+  if {$out eq "NULL"} continue
+  set loads [input_loads $out]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     lappend chain $buffer
   }

@@ -2,8 +2,12 @@
 # sanok_rcu.toml   Sign-off configuration of the block
 # ----------------------------------------------------------------------
 
-include = "signoff/sanok_rcu.limits.toml"
-design  = "design.json"
+include  = "signoff/sanok_rcu.limits.toml"
+design   = "design.json"
+
+# Flat timing, extraction and the decks at about 68,000 placed cells
+# take several times a small block's time
+patience = 3
 
 # The flow's result folder and the final stage's database. Before the
 # layout is routed, logic checks can be pointed at the placed database
