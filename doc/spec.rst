@@ -30,7 +30,9 @@ specification. This document gives the implementation.
 ---------
 
 The block is one flat sign-off level with the top module ``sanok_rcu``.
-It contains the units in the following table, one module each.
+Its flat timing is therefore the timing of the level, and there is no
+hierarchy across which timing would have to be joined. The block
+contains the units in the following table, one module each.
 
 .. list-table:: Units
    :header-rows: 1
