@@ -20,8 +20,8 @@ BUDGET_PCT = 8.0
 # repair_timing names each hold buffer "hold" and a number; the ECO
 # scripts name theirs after the cause
 REPAIR_NAME = re.compile(r"(^|/)hold\d+$")
-ECO_NAME    = re.compile(r"(^|/)hold_(d2d|cdc|macro|scan)_")
-ECO_CAUSE   = {"d2d": "d2d", "cdc": "crossing", "macro": "macro", "scan": "scan"}
+ECO_NAME    = re.compile(r"(^|/)hold_(d2d|cdc|macro|scan|other)_")
+ECO_CAUSE   = {"d2d": "d2d", "cdc": "crossing", "macro": "macro", "scan": "scan", "other": "other"}
 
 HOLD_MASTER   = re.compile(r"^(BUF|HB|CKBUF)")
 PASS_MASTER   = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
