@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# core_tree.tcl   Core clock gates driving their groups directly
+# core_tree.tcl   Core root buffer, gated groups and gate sizes
 # ----------------------------------------------------------------------
 
 # The tree builder gives every gated group a subtree of two BUFx12f
@@ -7,17 +7,22 @@
 # a chain of buffers to match. A gate's enable is timed at the gate's
 # clock pin, two levels ahead of the flip-flops that it gates, which cost
 # the enable paths 100 to 200 ps. Here each core gate with up to 40
-# flip-flops drives them directly, and the ungated registers' delay chain
-# is shortened to match the gated groups again.
+# flip-flops drives them directly and a larger group gets one level of
+# leaf buffers. The ungated registers' delay chain is then shortened,
+# and the gates are sized to bring each group to the mean arrival.
 # It needs the constraints of the built tree (post_cts.tcl).
 
 set block [ord::get_db_block]
 
-# Groups above group_limit keep the builder's subtree. A small group
-# keeps its ICGx1, whose slower edge then lands with the larger groups'.
+# A small group keeps its ICGx1, whose slower edge then lands with the
+# larger groups'. Root and leaf buffers are SLVT, which keeps the latest
+# groups under the specification's 350 ps at SS (356 ps with LVT).
 set gate_master  ICGx3_ASAP7_75t_L
 set small_group  8
 set group_limit  40
+set leaf_size    32
+set leaf_buffer  BUFx16f_ASAP7_75t_SL
+set leaves       0
 
 set core_mux  [$block findInst u_core_clock_mux.u_mux]
 set core_root [[$core_mux findITerm Y] getNet]
@@ -48,6 +53,19 @@ proc core_split_means {root} {
 }
 
 # ----------------------------------------------------------------------
+# Root buffer
+# ----------------------------------------------------------------------
+
+# The multiplexer drove the builder's first buffer 52 um away, which took
+# it 77 ps at SS with a 123 ps slew. A buffer fixed beside it now takes
+# that net, so the multiplexer drives one pin.
+set root_master BUFx16f_ASAP7_75t_SL
+set root_buffer [buffer_loads [input_loads $core_root] $root_master clock_root_core_]
+lassign [$core_mux getLocation] mux_x mux_y
+fix_on_row $root_buffer [expr {$mux_x + [[$core_mux getMaster] getWidth]}] $mux_y
+set core_root [[$root_buffer findITerm Y] getNet]
+
+# ----------------------------------------------------------------------
 # Gated groups
 # ----------------------------------------------------------------------
 
@@ -66,7 +84,6 @@ foreach gate $gates {
   set sinks {}
   set buffers {}
   collect_sinks $gated_net sinks buffers
-  if {[llength $sinks] > $group_limit} continue
   set dead {}
   foreach buffer $buffers {
     set out [[$buffer findITerm Y] getNet]
@@ -84,9 +101,25 @@ foreach gate $gates {
   if {[llength $sinks] > $small_group} {
     $gate swapMaster [[ord::get_db] findMaster $gate_master]
   }
+
+  # A large group gets one level of leaf buffers, cut into bands in x
+  if {[llength $sinks] > $group_limit} {
+    set members {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend members [list $x $y $iterm]
+    }
+    set members [lsort -integer -index 0 $members]
+    set count [expr {([llength $members] + $leaf_size - 1) / $leaf_size}]
+    set step  [expr {([llength $members] + $count - 1) / $count}]
+    for {set i 0} {$i < [llength $members]} {incr i $step} {
+      buffer_loads [lmap member [lrange $members $i [expr {$i + $step - 1}]] {lindex $member 2}] $leaf_buffer core_leaf_
+      incr leaves
+    }
+  }
   incr flattened
 }
-puts "Core gates: $flattened of [llength $gates] gates drive their groups directly, $removed subtree buffers removed"
+puts "Core gates: $flattened of [llength $gates] gates rebuilt, $removed subtree buffers removed, $leaves leaf buffers under large groups"
 detailed_placement
 estimate_parasitics -placement
 
@@ -148,3 +181,47 @@ estimate_parasitics -placement
 lassign [core_split_means $core_root] gated_mean ungated_mean
 puts [format "Core tree: %d chain buffers cut, gated mean %.1f ps, ungated mean %.1f ps at SS" \
   $cut $gated_mean $ungated_mean]
+
+# ----------------------------------------------------------------------
+# Gate sizes against the mean arrival
+# ----------------------------------------------------------------------
+
+# The builder balanced the gates' clock pins for the subtrees removed
+# above, so groups now land up to 40 ps either side of the mean. A group
+# whose mean arrival lies more than size_band from the mean of all
+# flip-flops gets the next weaker or stronger gate, in two rounds. An
+# ICGx1 is kept to groups of small_group or fewer, where its slow edge
+# stays within the band.
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set size_band 12.0
+for {set round 0} {$round < 2} {incr round} {
+  set all {}
+  foreach gate $gates {
+    set below {}
+    set buffers {}
+    collect_sinks [[$gate findITerm GCLK] getNet] below buffers
+    set group_arrivals($gate) [lmap sink $below {clock_arrival "[[$sink getInst] getName]/[[$sink getMTerm] getName]" slow}]
+    lappend all {*}$group_arrivals($gate)
+  }
+  set mean_arrival [mean $all]
+  set resized 0
+  foreach gate $gates {
+    if {![llength $group_arrivals($gate)]} continue
+    set master [[$gate getMaster] getName]
+    set index [lsearch $gate_sizes $master]
+    if {$index < 0} { set index [expr {[string match ICGx1* $master] ? 0 : 2}] }
+    set weakest [expr {[llength $group_arrivals($gate)] > $small_group ? 1 : 0}]
+    set offset [expr {[mean $group_arrivals($gate)] - $mean_arrival}]
+    if {$offset < -$size_band && $index > $weakest} {
+      $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$index - 1}]]]
+      incr resized
+    } elseif {$offset > $size_band && $index < [llength $gate_sizes] - 1} {
+      $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$index + 1}]]]
+      incr resized
+    }
+  }
+  puts [format "Core gate sizes, round %d: mean %.1f ps, %.1f to %.1f ps at SS, %d gates resized" $round $mean_arrival \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $resized]
+  if {!$resized} break
+  estimate_parasitics -placement
+}

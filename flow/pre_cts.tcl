@@ -15,13 +15,17 @@ set core  [$block getCoreArea]
 # all three toward scan_clk on the west edge. They are fixed there, so
 # that legalisation moves the cells around them and not them: the south
 # band is full, and a movable multiplexer ended 35 um from its pin.
+# Each also becomes the LVT AO22x2, 10 ps faster at SS than the RVT cell
+# of the RTL, on the same footprint.
 source [file join [file dirname [info script]] clock_queries.tcl]
+set mux_master [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
 
 foreach {domain port} {core clk_core d2d clk_d2d ring clk_ring} {
   set mux [$block findInst u_${domain}_clock_mux.u_mux]
   if {$mux eq "NULL"} {
     error "pre_cts: no clock multiplexer u_${domain}_clock_mux.u_mux"
   }
+  $mux swapMaster $mux_master
   set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {max([$core xMin], min([$core xMax] - [[$mux getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax] - [[$mux getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
