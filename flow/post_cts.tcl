@@ -170,9 +170,10 @@ detailed_placement
 # that the hold cells below are refused where a path has no setup slack
 # to give. In the first pass, hold repair with setup violations allowed
 # put 100 to 120 ps delay cells on order-queue paths that then missed
-# setup by 245 ps. The repair is capped, because on the first tree it
-# moved WNS by 44 ps and TNS by 0.5% in 40 iterations of 12 s each: the
-# remaining misses come from the tree's skew, not from the logic.
+# setup by 245 ps. The iteration limit bounds each round of the repair
+# and not the whole: on the first full pass it made 871 moves in about
+# 20 minutes and stopped at -144.7 ps on the transmit outputs, whose
+# flip-flops sat late on the link tree.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 150 -verbose
 detailed_placement
 estimate_parasitics -placement
