@@ -1052,8 +1052,15 @@ The link tree is shallow and balanced. It has the clock multiplexer, a
 trunk and one leaf level for 474 flip-flops and the eight
 line-store write clock pins (25 fF each). Such a tree comes to about 70 ps
 at FF and 125 ps at SS (estimate), and it must stay under 150 ps at SS.
-The write clock pins are taken from the trunk ahead of the leaf buffers,
-so they arrive no later than the receive flip-flops.
+The write clock pins must arrive no later than the receive flip-flops.
+
+The tree is built after the tool's own tree, which is removed below the
+multiplexer. Each line-store pair gets one trunk buffer (``BUFx24``)
+beside the multiplexer, and the sinks join the pair whose channel is
+nearest. Leaves (``BUFx16f``) take at most 32 flip-flops, and each write
+clock pin has a leaf of its own beside the pin. A pair with more than 16
+loads is split in two, and its far part gets a relay buffer at its
+centre.
 
 The adapter holds the receive data 60 ps after the clock edge at the pin,
 and that hold does not scale with the corner, while the tree is about 1.8
@@ -1093,6 +1100,17 @@ measured over all its sinks including the twelve macro clock pins (both
 clocks of each hash bank and the read clocks of the line store). It
 reaches 9,522 flip-flops at the first synthesis, most of them behind 584
 clock gates.
+
+A ``BUFx16f`` beside the multiplexer takes the tool's tree, so that the
+multiplexer drives one short net. Every clock gate drives its group
+directly, or through one level of ``BUFx16f`` leaves where the group has
+more than 40 flip-flops, and the gates are sized so that each group
+lands near the mean arrival. A gate's enable is timed at its clock pin,
+so each level between a gate and its flip-flops would be taken from the
+enable path. The ungated flip-flops' delay chain is then shortened until
+their mean matches the gated groups'. The macro clock pins are hung on
+the finished tree, each from the tree net that brings it closest to 20
+ps ahead of the flip-flops' mean.
 
 The macro clock pins are clocked early, by at most 35 ps at SS. That
 gives the bank read in the probe loop and the line-store read more time,

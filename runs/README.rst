@@ -11,22 +11,33 @@ parasitics, from the sign-off func SDC, unless the row says otherwise.
 Hold, overflow and DRC have no figure before a clock tree and routing
 exist.
 
-====  =====================  ===========  ==========  ==========  ==========  ====  ========  =====  ================
-Run   Source                 Stage        clk_core    clk_core    clk_d2d     Hold  Overflow  DRC    Cells / util.
-                                          WNS (ps)    TNS (ps)    WNS (ps)
-====  =====================  ===========  ==========  ==========  ==========  ====  ========  =====  ================
-r01   RTL before a0f9219,  synthesis    none        none        none        none  none      none   45,757 cells,
-      8                                                                                              42,085 logic
-r02   5c5af83, depth 8       placement    -12.0       -185.5      +168.5      none  none      none   51,014 placed,
+====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
+Run   Source                 Stage      clk_core     clk_core     clk_d2d   Hold   Overflow  DRC     Cells / util.
+                                        WNS (ps)     TNS (ps)     WNS (ps)  (ps)
+====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
+r01   RTL before a0f9219,    synthesis  none         none         none      none   none      none    45,757 cells,
+      depth 8                                                                                        42,085 logic
+r02   5c5af83, depth 8       placement  -12.0        -185.5       +168.5    none   none      none    51,014 placed,
                                                                                                      57%
-r03   5e65841 with depth 10  placement    -122.8      -45,553     none        none  none      none   51,878 synth
-                                          (flow)      (flow)
-r04   dcb1c19                placement    -2.7        -26.7       met         none  none      none   54,159 placed,
+r03   5e65841 with depth 10  placement  -122.8       -45,553      none      none   none      none    51,878 synth
+                                        (flow)       (flow)
+r04   dcb1c19                placement  -2.7         -26.7        met       none   none      none    54,159 placed,
                                                                                                      56%
-====  =====================  ===========  ==========  ==========  ==========  ====  ========  =====  ================
+r05   99cdf0c, 592c146       detailed   -152.7       -41,836      (in WNS)  -15.7  0         27,876  8,538 hold
+                             routing,   (flow, GRT)  (flow, GRT)                             pass 0  cells
+                             stopped
+r06   5bb3da7                detailed   -54.2        -13,872      -94.6     +13.5  0         4,742   8,127 hold
+                             routing,   (flow)       (flow, all)  (flow)                     pass 2  cells
+                             pass 3
+====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
-sign-off SDC run. Each row's record follows below.
+sign-off SDC run. Rows r05 and r06 give the flow SDC at global routing:
+r05 the flow's report on global-routing parasitics (worst of all clocks,
+TNS of all), r06 placement parasitics per clock (TNS of all clocks), and
+the hold figure is the flow's own at global routing. DRC is the
+detailed router's violation count after the pass named. Each row's
+record follows below.
 
 2 Records
 =========
@@ -34,6 +45,9 @@ sign-off SDC run. Each row's record follows below.
 * ``r01_r03_sizing.rst``: first synthesis and the choice of ``ORDER_DEPTH``
 * ``r02_first_placement.rst``: first placement and its timing repair
 * ``r04_depth10_placement.rst``: the sweep and completion paths at depth 10
+* ``r05_first_trees.rst``: first clock trees, repair order, the link tree's one-cluster leaf
+* ``r06_first_full_pass.rst``: rebuilt trees, global and detailed routing of the first full pass
 
-The picture ``sanok_rcu_placed.png`` shows run r04, drawn by
+The pictures ``sanok_rcu_placed.png`` (run r04, placed) and
+``sanok_rcu_r06.png`` (run r06, global routing) are drawn by
 ``scripts/layout_picture.py`` with cells coloured by unit.

@@ -9,16 +9,22 @@ the core clock to each waiter in its own request order. The block is
 SystemVerilog, implemented flat in ASAP7 with OpenROAD-flow-scripts, at
 about 52,000 cells and ten `fakeregfile_128x64` macros.
 
-![Placed layout, cells coloured by unit](runs/sanok_rcu_placed.png)
+![Layout after global routing, cells coloured by unit](runs/sanok_rcu_r06.png)
 
-The picture is run r04 (commit dcb1c19) after placement: line store in
-the south row of macros, hash banks at the north, slot table (blue) and
-order queues (purple) between them, receive flip-flops (red) along the
-south edge.
+The picture is run r06 (commit 5bb3da7) after global routing: line store
+in the south row of macros, hash banks at the north, order queues
+(purple) around the banks, slot table (blue) between the two rows, and
+receive flip-flops (red) along the south edge.
 
-**Status: not signed off.** The flow reaches placement. Clock trees,
-routing, GDS and the full sign-off run are open, and so is every target
-that needs them. Open items stand in `signoff/pending`.
+**Status: not signed off.** The first full pass (run r06, commit 5bb3da7)
+reaches global routing with no overflow and was still in detailed routing
+when this revision was written, so there is no routed database, GDS,
+hand-off view or full sign-off run yet. The core clock tree meets its
+insertion limit at SS before routing. The link tree does not, and setup
+misses on the transmit outputs and the core's clock-gate paths remain.
+Open items stand in `signoff/pending`.
+
+The RTL is frozen at commit dcb1c19 (section "RTL freeze" below).
 
 ## Targets and results
 
@@ -27,31 +33,54 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Cells | about 48,000 logic cells | 47,608 logic cells at `ORDER_DEPTH` 10 | r03 synthesis |
-| clk_core setup at SS | 888.9 ps, 25 ps uncertainty, 5% OCV | -2.7 ps, TNS -26.7 ps, placed, no tree | r04, dcb1c19 |
-| clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | met, placed | r04, dcb1c19 |
-| Hold at SS, TT and FF, both modes | met | not measured (no clock tree) | open |
-| Insertion delay, skew (clk_core, clk_d2d) | 350 ps, 80 ps | not measured | open |
-| Link tree at SS | under 150 ps | not measured | open |
-| Hold cells | under 8% of standard-cell area | not measured | open |
+| clk_core setup at SS | 888.9 ps, 25 ps uncertainty, 5% OCV | -54.2 ps, global routing (flow SDC, placement parasitics) | r06, 5bb3da7 |
+| clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | -94.6 ps on `d2d_tx_slot[2]`, global routing (same) | r06, 5bb3da7 |
+| Hold at SS, TT and FF, both modes | met | +13.5 ps in the flow's report at global routing; -32.7 ps at FF on receive flip-flops with placement parasitics; not signed off | r06, 5bb3da7 |
+| Core tree at SS | 350 ps, 80 ps skew | 280.7 to 342.9 ps, placement parasitics, before routing | r06, 5bb3da7 |
+| Macro clock lead at SS | at most 35 ps | 8.2 to 37.1 ps (two pins over by about 2 ps) | r06 tree, 5bb3da7 |
+| Link tree at SS | under 150 ps | 130.9 to 235.9 ps (receive flip-flops 130.9 to 174.3 ps) | r06, 5bb3da7 |
+| Hold cells | under 8% of standard-cell area | 6.58% after the tree (r05); not measured on a routed database | r05, 592c146 |
 | SLVT share | at most 28% of cells | 7.87%, placed | r04, dcb1c19 |
 | Starting utilisation | 54%, 3:2 outline | 54.0%, core 172.10 x 114.75 um | r04, dcb1c19 |
+| Global routing overflow | none | 0, M2 51% used | r06, 5bb3da7 |
 | Static IR drop | 2% per rail, 2 mW per macro | not measured | open |
 | Request, response, return rates | 100% each | 100, 100, 100 | bench workload, dcb1c19 |
 | Return latency | 4 link + 7 core cycles (10,222 ps) | 7,135 ps worst, uncontended | bench workload, dcb1c19 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (second draw: 30 of 30, 19 of 20) | `signoff --only mutants`, 951496c |
-| Coverage | 90% lines and branches | 100% (522 lines), 100% (183 branches) | `signoff --only coverage`, 951496c |
-| Gate simulation, synthesised netlist | every run passes | 12 of 12 runs, 4 starts each | `signoff --only gatesim`, 951496c |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff --only mutants`, CI at 631971d |
+| Coverage | 90% lines and branches | 100% (522 lines), 100% (183 branches) | `signoff --only coverage`, CI at 631971d |
+| Gate simulation, synthesised netlist | every run passes | 12 of 12 runs, 4 starts each | `signoff --only gatesim`, r06 |
+| Gate simulation, final netlist | every run passes | 1 of 12 runs: the bench's check that `scan_out` is 0 in functional mode fails on the stitched netlist (global-routing database) | r06 |
+
 
 ## Open
 
-- Clock trees, routing, GDS, the hand-off views and the full sign-off run.
-  The tree, route and view scripts exist in `flow/`, and `make signoff`
-  names the whole sequence, but no routed database has been made yet.
-- Every target marked "not measured" above, and each row of
-  `signoff/pending`.
+- Detailed routing, GDS, the hand-off views and the full sign-off run of
+  the first full pass. Detailed routing left 4,742 violations after its
+  third pass, most of them end-of-line keep-outs and spacing on M2 and
+  shorts on M3 (run r06).
+- The link tree misses 150 ps at SS. The transmit FIFO's read side and
+  the link half of the completion FIFO were placed about 100 um from
+  `clk_d2d`, so the next fix is a placement region for the link domain.
+- Setup misses on the transmit outputs (link tree) and on the hash
+  banks' live-bit gates and order-queue flags (core skew), about -55 to
+  -95 ps before routing.
+- The bench's check that `scan_out` is 0 in functional mode fails on the
+  stitched netlist, which the interface specification allows. The check
+  stays in and is listed in `signoff/pending`.
+- Every row of `signoff/pending`.
 - Two mutants survive the bench. Neither can change an output: an order-
   queue entry written half a cycle early that is never read before its own
   edge, and one arbiter serve at the first edge of a core reset.
+
+## RTL freeze
+
+The RTL and the testbench's checks are frozen from commit dcb1c19 (RTL)
+and 951496c (testbench), as recorded in run r06. The first full pass
+(run r06) calls for no RTL change: its setup misses come from the clock
+trees' skew and from the link domain's placement, and its hold misses
+from the link tree's insertion delay. From now on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit
+message.
 
 ## Tools
 
@@ -66,9 +95,14 @@ KLayout's Python module, all as installed on the machine, and rumur
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design and bench checks, the reset simulation, the flow through placement, the early sign-off run, the floorplan and scan checks and the scan shift simulation |
+| `.ci/run` | the test command: lock, design, bench, coverage and mutant checks, the reset simulation, the flow through placement, the early sign-off run, the floorplan and scan checks and the scan shift simulation |
 | `make model` | reference model tests and the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow to each stage, into `build/sanok_rcu` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu` |
+| `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
+| `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks: scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, and insertion delay, skew and clock slew at SS, TT and FF in both modes; it fails at the end if any of them failed |
+
+`make signoff` takes about three hours at 8 to 11 threads. CI runs for
+25 to 40 minutes at 4 threads.
 
 ## Documents
 
