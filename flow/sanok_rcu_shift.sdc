@@ -84,7 +84,10 @@ set_false_path -hold -from $resets
 # path from one domain's tree into another's would then be held to a
 # scan_clk hold check that no flip-flop captures. Those checks are
 # removed for D pins fed from another domain. The chains themselves stay
-# inside one domain and keep theirs.
+# inside one domain and keep theirs. The scan shift simulation
+# (scripts/scan_shift_sim.py) is the assertion behind this: it drives every
+# functional input at random during the flush, and every chain fails
+# when scan_en is held at 0 instead.
 foreach domain {core d2d ring} {
   set sinks [get_fanout -from [get_pins u_${domain}_clock_mux.u_mux/Y] -flat -only_cells -endpoints_only]
   set clock_pins($domain) [get_pins -of_objects $sinks -filter "is_register_clock"]
