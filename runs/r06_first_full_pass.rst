@@ -99,3 +99,21 @@ M2 and shorts on M3 in the densest rows::
   pass 0   28,185
   pass 1    5,229
   pass 2    4,742
+
+The project's clock-tree script read the global-routing database with
+placement estimates, late arrivals and the 5% derate, in both modes at
+every corner::
+
+  FAIL  func SS core: insertion 364.0 ps, limit 350
+  PASS  func SS core: skew 73.4 ps, limit 80
+  FAIL  func SS core: earliest of 12 macro clock pins -36.0 ps from the mean register arrival, at most 35 early
+  FAIL  func SS link: skew 134.4 ps, limit 80
+  FAIL  func SS link: link insertion 265.1 ps, under 150
+  PASS  func TT core: insertion 284.4 ps, limit 350
+  PASS  func FF core: skew 51.5 ps, limit 80
+  FAIL  func FF link: skew 104.3 ps, limit 80
+
+The core tree is within its limits at TT and FF and 14 ps over at SS,
+after the repair steps moved it from the 342.9 ps the tree step
+measured without the derate. The link tree misses everywhere for the
+placement reason above.

@@ -36,9 +36,9 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 | clk_core setup at SS | 888.9 ps, 25 ps uncertainty, 5% OCV | -54.2 ps, global routing (flow SDC, placement parasitics) | r06, 5bb3da7 |
 | clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | -94.6 ps on `d2d_tx_slot[2]`, global routing (same) | r06, 5bb3da7 |
 | Hold at SS, TT and FF, both modes | met | +13.5 ps in the flow's report at global routing; -32.7 ps at FF on receive flip-flops with placement parasitics; not signed off | r06, 5bb3da7 |
-| Core tree at SS | 350 ps, 80 ps skew | 280.7 to 342.9 ps, placement parasitics, before routing | r06, 5bb3da7 |
-| Macro clock lead at SS | at most 35 ps | 8.2 to 37.1 ps (two pins over by about 2 ps) | r06 tree, 5bb3da7 |
-| Link tree at SS | under 150 ps | 130.9 to 235.9 ps (receive flip-flops 130.9 to 174.3 ps) | r06, 5bb3da7 |
+| clk_core insertion, skew (SS, TT, FF, both modes) | 350 ps, 80 ps | 364.0 ps late with the 5% derate and 73.4 ps at SS; 284.4 and 59.4 ps at TT; 241.2 and 51.5 ps at FF; placement estimate on the global-routing database | r06, `scripts/clock_tree_report.py` |
+| Macro clock lead at SS | at most 35 ps | up to 36.0 ps (core), 36.6 ps (link write clocks) | r06, same |
+| clk_d2d insertion at SS, skew | under 150 ps, 80 ps | 265.1 ps, skew 134.4 ps (receive flip-flops from 130.7 ps); write clocks up to 232.7 ps | r06, same |
 | Hold cells | under 8% of standard-cell area | 6.58% after the tree (r05); not measured on a routed database | r05, 592c146 |
 | SLVT share | at most 28% of cells | 7.87%, placed | r04, dcb1c19 |
 | Starting utilisation | 54%, 3:2 outline | 54.0%, core 172.10 x 114.75 um | r04, dcb1c19 |
