@@ -117,3 +117,8 @@ The core tree is within its limits at TT and FF and 14 ps over at SS,
 after the repair steps moved it from the 342.9 ps the tree step
 measured without the derate. The link tree misses everywhere for the
 placement reason above.
+
+On the same database the hold-cell script counted 8,127 cells of
+556.8 um2, 6.32% of the standard-cell area, of which 435.0 um2 on scan
+chains, 58.9 on D2D ports, 40.8 on macro pins, 5.5 on crossings and 16.6
+elsewhere. SLVT cells were 7.97% of 63,512.

@@ -39,8 +39,8 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 | clk_core insertion, skew (SS, TT, FF, both modes) | 350 ps, 80 ps | 364.0 ps late with the 5% derate and 73.4 ps at SS; 284.4 and 59.4 ps at TT; 241.2 and 51.5 ps at FF; placement estimate on the global-routing database | r06, `scripts/clock_tree_report.py` |
 | Macro clock lead at SS | at most 35 ps | up to 36.0 ps (core), 36.6 ps (link write clocks) | r06, same |
 | clk_d2d insertion at SS, skew | under 150 ps, 80 ps | 265.1 ps, skew 134.4 ps (receive flip-flops from 130.7 ps); write clocks up to 232.7 ps | r06, same |
-| Hold cells | under 8% of standard-cell area | 6.58% after the tree (r05); not measured on a routed database | r05, 592c146 |
-| SLVT share | at most 28% of cells | 7.87%, placed | r04, dcb1c19 |
+| Hold cells, by cause | under 8% of standard-cell area | 6.32% (556.8 of 8,806.4 um2): D2D ports 58.9, crossings 5.5, macro pins 40.8, scan chains 435.0, other 16.6 um2; global-routing database, not yet the routed one | r06, `scripts/hold_cells_report.py` |
+| SLVT share | at most 28% of cells | 7.97% of 63,512 cells, global-routing database | r06, `scripts/vt_share.py` |
 | Starting utilisation | 54%, 3:2 outline | 54.0%, core 172.10 x 114.75 um | r04, dcb1c19 |
 | Global routing overflow | none | 0, M2 51% used | r06, 5bb3da7 |
 | Static IR drop | 2% per rail, 2 mW per macro | not measured | open |
