@@ -19,8 +19,9 @@ receive flip-flops (red) along the south edge.
 **Status: not signed off.** The first full pass (run r06, commit 5bb3da7)
 reaches global routing with no overflow and was still in detailed routing
 when this revision was written, so there is no routed database, GDS,
-hand-off view or full sign-off run yet. The core clock tree meets its
-insertion limit at SS before routing. The link tree does not, and setup
+hand-off view or full sign-off run yet. The core clock tree's skew is
+within 80 ps at every corner, and its insertion delay within 350 ps at TT
+and FF but 14 ps over at SS. The link tree misses both limits, and setup
 misses on the transmit outputs and the core's clock-gate paths remain.
 Open items stand in `signoff/pending`.
 
@@ -48,9 +49,8 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 | Return latency | 4 link + 7 core cycles (10,222 ps) | 7,135 ps worst, uncontended | bench workload, dcb1c19 |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff --only mutants`, CI at 631971d |
 | Coverage | 90% lines and branches | 100% (522 lines), 100% (183 branches) | `signoff --only coverage`, CI at 631971d |
-| Gate simulation, synthesised netlist | every run passes | 12 of 12 runs, 4 starts each | `signoff --only gatesim`, r06 |
-| Gate simulation, final netlist | every run passes | 1 of 12 runs: the bench's check that `scan_out` is 0 in functional mode fails on the stitched netlist (global-routing database) | r06 |
-
+| Gate simulation, synthesised netlist | every run passes | 12 of 12 runs, 4 starts each | `signoff --only gatesim -D stage=5_1_grt`, r06 |
+| Gate simulation, final netlist | every run passes | 1 of 12 runs: the bench's check that `scan_out` is 0 in functional mode fails on the stitched netlist (global-routing database) | same |
 
 ## Open
 
