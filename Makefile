@@ -52,8 +52,13 @@ cts:
 grt:
 	$(ORFS_LATE) do-5_1_grt
 
+# Detailed routing runs on at most 6 threads. At 11 threads its stubborn-
+# tiles pass grew from 20 to 49 GB in 16 minutes and was killed by the
+# kernel on a 47 GB machine.
+ROUTE_CORES ?= $(shell echo $$(( $(NUM_CORES) < 6 ? $(NUM_CORES) : 6 )))
+
 route:
-	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS_LATE) do-finish do-gds

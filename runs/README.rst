@@ -26,9 +26,9 @@ r04   dcb1c19                placement  -2.7         -26.7        met       none
 r05   99cdf0c, 592c146       detailed   -152.7       -41,836      (in WNS)  -15.7  0         27,876  8,538 hold
                              routing,   (flow, GRT)  (flow, GRT)                             pass 0  cells
                              stopped
-r06   5bb3da7                detailed   -54.2        -13,872      -94.6     +13.5  0         4,742   8,127 hold
-                             routing,   (flow)       (flow, all)  (flow)                     pass 2  cells
-                             pass 3
+r06   5bb3da7                detailed   -54.2        -13,872      -94.6     +13.5  0         29      8,127 hold
+                             routing,   (flow)       (flow, all)  (flow)                     pass 6  cells
+                             killed
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -36,7 +36,8 @@ sign-off SDC run. Rows r05 and r06 give the flow SDC at global routing:
 r05 the flow's report on global-routing parasitics (worst of all clocks,
 TNS of all), r06 placement parasitics per clock (TNS of all clocks), and
 the hold figure is the flow's own at global routing. DRC is the
-detailed router's violation count after the pass named. Each row's
+detailed router's violation count after the pass named. Run r06's
+router was killed for memory in its seventh pass. Each row's
 record follows below.
 
 2 Records

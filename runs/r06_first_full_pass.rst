@@ -92,33 +92,35 @@ gave +13.5 ps. Sign-off's extraction decides.
 4 Detailed routing
 ==================
 
-Detailed routing converged slowly. The router's passes left the
-following violations, most of them end-of-line keep-outs and spacing on
-M2 and shorts on M3 in the densest rows::
+Detailed routing, at 11 threads, converged after a slow start. The
+router's passes left the following violations, the first ones mostly
+end-of-line keep-outs and spacing on M2 and shorts on M3::
 
-  pass 0   28,185
-  pass 1    5,229
-  pass 2    4,742
+  pass 0   28,185      pass 4   46
+  pass 1    5,229      pass 5   29
+  pass 2    4,742      pass 6   29 (22 M2 spacing, 1 M3 short)
+  pass 3      300
 
-The project's clock-tree script read the global-routing database with
-placement estimates, late arrivals and the 5% derate, in both modes at
-every corner::
+Pass 7, the router's stubborn-tiles pass, grew from 20 GB to 46 GB in 16
+minutes, and the kernel killed it::
 
-  FAIL  func SS core: insertion 364.0 ps, limit 350
-  PASS  func SS core: skew 73.4 ps, limit 80
-  FAIL  func SS core: earliest of 12 macro clock pins -36.0 ps from the mean register arrival, at most 35 early
-  FAIL  func SS link: skew 134.4 ps, limit 80
-  FAIL  func SS link: link insertion 265.1 ps, under 150
-  PASS  func TT core: insertion 284.4 ps, limit 350
-  PASS  func FF core: skew 51.5 ps, limit 80
-  FAIL  func FF link: skew 104.3 ps, limit 80
+    Completing 60% with 29 violations.
+    elapsed time = 00:16:21, memory = 46293.58 (MB).
+  Command terminated by signal 9
+  Elapsed time: 2:15:11[h:]min:sec. CPU time: user 83789.06 sys 557.49 (1039%). Peak memory: 48985348KB.
 
-The core tree is within its limits at TT and FF and 14 ps over at SS,
-after the repair steps moved it from the 342.9 ps the tree step
-measured without the derate. The link tree misses everywhere for the
-placement reason above.
+The machine has 47 GB. The routing was lost with the process, so run
+r06 ends without a routed database, GDS, views or sign-off run. Its
+synthesised netlist and global-routing database were checked with
+``signoff run --only crossings,structure,gatesim,equiv,rtl -D
+stage=5_1_grt``: crossings, structure, equivalence and the RTL match
+passed, and the final-netlist gate simulation failed on the bench's
+check that ``scan_out`` is 0 in functional mode, as described in the
+README.
 
-On the same database the hold-cell script counted 8,127 cells of
-556.8 um2, 6.32% of the standard-cell area, of which 435.0 um2 on scan
-chains, 58.9 on D2D ports, 40.8 on macro pins, 5.5 on crossings and 16.6
-elsewhere. SLVT cells were 7.97% of 63,512.
+5 Fix
+=====
+
+``make route`` now runs detailed routing on at most 6 threads, which
+roughly halves the stubborn-tiles pass's memory. The next full pass
+restarts from the global-routing database of this run's inputs.

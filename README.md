@@ -17,9 +17,9 @@ in the south row of macros, hash banks at the north, order queues
 receive flip-flops (red) along the south edge.
 
 **Status: not signed off.** The first full pass (run r06, commit 5bb3da7)
-reaches global routing with no overflow and was still in detailed routing
-when this revision was written, so there is no routed database, GDS,
-hand-off view or full sign-off run yet. The core clock tree's skew is
+reaches global routing with no overflow, and detailed routing came down
+to 29 violations before the kernel killed its seventh pass for memory, so
+there is no routed database, GDS, hand-off view or full sign-off run yet. The core clock tree's skew is
 within 80 ps at every corner, and its insertion delay within 350 ps at TT
 and FF but 14 ps over at SS. The link tree misses both limits, and setup
 misses on the transmit outputs and the core's clock-gate paths remain.
@@ -55,9 +55,10 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 ## Open
 
 - Detailed routing, GDS, the hand-off views and the full sign-off run of
-  the first full pass. Detailed routing left 4,742 violations after its
-  third pass, most of them end-of-line keep-outs and spacing on M2 and
-  shorts on M3 (run r06).
+  the first full pass. In run r06 the router reached 29 violations after
+  six passes (28,185 after the first), and its stubborn-tiles pass then
+  grew to 49 GB at 11 threads and was killed. `make route` now uses at
+  most 6 threads.
 - The link tree misses 150 ps at SS. The transmit FIFO's read side and
   the link half of the completion FIFO were placed about 100 um from
   `clk_d2d`, so the next fix is a placement region for the link domain.
