@@ -124,3 +124,16 @@ README.
 ``make route`` now runs detailed routing on at most 6 threads, which
 roughly halves the stubborn-tiles pass's memory. The next full pass
 restarts from the global-routing database of this run's inputs.
+
+6 RTL freeze
+============
+
+The RTL is frozen at commit dcb1c19 and the testbench at 951496c with
+this run. Its worst core setup paths start at the popped completion slot
+(``u_slot_table.completion_slot``), launched at about 390 ps at SS, and
+end at the hash banks' live bits and the order-queue done flags, captured
+at about 300 to 315 ps (placement parasitics, after the tree). These
+paths miss by 43 to 49 ps with about 80 ps of clock skew in them. No
+report of this run calls for an RTL
+change. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test.

@@ -77,9 +77,12 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 
 The RTL and the testbench's checks are frozen from commit dcb1c19 (RTL)
 and 951496c (testbench), as recorded in run r06. The first full pass
-(run r06) calls for no RTL change: its setup misses come from the clock
-trees' skew and from the link domain's placement, and its hold misses
-from the link tree's insertion delay. From now on an RTL change needs a
+(run r06) calls for no RTL change. Its setup misses come mostly from
+the clock trees' skew and from the link domain's placement, and its hold
+misses from the link tree's insertion delay. The logic part of the worst
+core paths is the popped completion slot's fan-out to the 128-way slot
+lookups, which is the first RTL candidate if the trees alone do not
+close them. From now on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit
 message.
 
@@ -102,8 +105,10 @@ KLayout's Python module, all as installed on the machine, and rumur
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks: scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, and insertion delay, skew and clock slew at SS, TT and FF in both modes; it fails at the end if any of them failed |
 
-`make signoff` takes about three hours at 8 to 11 threads. CI runs for
-25 to 40 minutes at 4 threads.
+In run r06 the flow took about 1.3 hours from synthesis to global
+routing at 6 to 8 threads, and detailed routing ran for 2.25 hours at 11
+threads before it was killed, so `make signoff` takes several hours. CI
+ran for 25 to 40 minutes at 4 threads.
 
 ## Documents
 
