@@ -153,6 +153,28 @@ proc buffer_loads {loads master prefix} {
   return $buffer
 }
 
+# Loads sorted along one axis, cut into equal bands of at most size
+# loads, one buffer each. Returns the number of buffers.
+proc buffer_in_bands {members size master prefix} {
+  set count [expr {([llength $members] + $size - 1) / $size}]
+  set step  [expr {([llength $members] + $count - 1) / $count}]
+  set buffers 0
+  for {set i 0} {$i < [llength $members]} {incr i $step} {
+    buffer_loads [lmap member [lrange $members $i [expr {$i + $step - 1}]] {lindex $member 2}] $master $prefix
+    incr buffers
+  }
+  return $buffers
+}
+
+# A point offset dbu units out from a macro pin, on the macro's nearer
+# vertical edge
+proc beside_pin {iterm offset} {
+  lassign [$iterm getAvgXY] ok x y
+  set box [[$iterm getInst] getBBox]
+  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+  return [list [expr {$x + $side * $offset}] $y]
+}
+
 # Sinks below a net through buffers, which are collected
 # for removal. Clock gates are sinks here.
 proc collect_sinks {net sinks_name buffers_name} {

@@ -109,13 +109,7 @@ foreach gate $gates {
       lassign [$iterm getAvgXY] ok x y
       lappend members [list $x $y $iterm]
     }
-    set members [lsort -integer -index 0 $members]
-    set count [expr {([llength $members] + $leaf_size - 1) / $leaf_size}]
-    set step  [expr {([llength $members] + $count - 1) / $count}]
-    for {set i 0} {$i < [llength $members]} {incr i $step} {
-      buffer_loads [lmap member [lrange $members $i [expr {$i + $step - 1}]] {lindex $member 2}] $leaf_buffer core_leaf_
-      incr leaves
-    }
+    incr leaves [buffer_in_bands [lsort -integer -index 0 $members] $leaf_size $leaf_buffer core_leaf_]
   }
   incr flattened
 }

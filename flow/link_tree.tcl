@@ -137,21 +137,13 @@ foreach inst [$block getInsts] {
   $iterm connect $link_net
   lappend write_pins $iterm
   set leaf [buffer_loads [list $iterm] $write_buffer link_write_]
-  lassign [$iterm getAvgXY] ok x y
-  set box [$inst getBBox]
-  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
-  $leaf setLocation [expr {$x + $side * $pin_offset}] $y
+  $leaf setLocation {*}[beside_pin $iterm $pin_offset]
   incr write_leaves
 }
 set leaves 0
 foreach column [split_at_gaps $members 0 $leaf_gap] {
   foreach cluster [split_at_gaps $column 1 $leaf_gap] {
-    set groups [expr {([llength $cluster] + $leaf_size - 1) / $leaf_size}]
-    set step [expr {([llength $cluster] + $groups - 1) / $groups}]
-    for {set i 0} {$i < [llength $cluster]} {incr i $step} {
-      buffer_loads [lmap member [lrange $cluster $i [expr {$i + $step - 1}]] {lindex $member 2}] $leaf_buffer link_leaf_
-      incr leaves
-    }
+    incr leaves [buffer_in_bands $cluster $leaf_size $leaf_buffer link_leaf_]
   }
 }
 

@@ -98,11 +98,7 @@ puts [format "Link tree: %d sinks, %.1f to %.1f ps at SS, receive flip-flops %.1
 set estimate [dict create]
 foreach entry $macro_pins {
   lassign $entry inst pin mux
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] ok x y
-  set box [$inst getBBox]
-  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
-  set location($inst,$pin) [list [expr {$x + $side * $pin_offset}] $y]
+  set location($inst,$pin) [beside_pin [$inst findITerm $pin] $pin_offset]
   dict set estimate "$inst,$pin" 25.0
 }
 
