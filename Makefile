@@ -52,10 +52,10 @@ cts:
 grt:
 	$(ORFS_LATE) do-5_1_grt
 
-# Detailed routing runs on at most 6 threads. At 11 threads its stubborn-
-# tiles pass grew from 20 to 49 GB in 16 minutes and was killed by the
-# kernel on a 47 GB machine.
-ROUTE_CORES ?= $(shell echo $$(( $(NUM_CORES) < 6 ? $(NUM_CORES) : 6 )))
+# Detailed routing runs on at most 8 threads. Its first seven passes held
+# about 20 GB at 11 threads in run r06; the later stubborn-tiles pass,
+# which grew to 49 GB there, is not run (DETAILED_ROUTE_END_ITERATION).
+ROUTE_CORES ?= $(shell echo $$(( $(NUM_CORES) < 8 ? $(NUM_CORES) : 8 )))
 
 route:
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
