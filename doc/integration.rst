@@ -48,10 +48,10 @@ clocks         all    3                    ``clk_core`` north middle, ``clk_d2d`
                                            ``clk_ring`` west
 =============  =====  =====  ============  ===============================================================
 
-The ``rsp_data`` pins lie in 64-bit groups along the north edge, and the
+The ``rsp_data`` pins lie in 128-bit groups along the north edge, and the
 ``d2d_rx_data`` pins in four 64-bit groups along the middle 111 um of the
-south edge, centred on ``clk_d2d``. The transmit pins are east of the
-middle of the south edge. The adapter's receive and transmit drivers
+south edge, centred on ``clk_d2d``. The transmit pins lie just east of
+``clk_d2d``, within 10 um of it. The adapter's receive and transmit drivers
 should sit directly south of these pins, because the receive budget
 leaves about 320 ps for a 256-bit beat.
 
@@ -201,10 +201,10 @@ their own flip-flops.
 In shift mode ``scan_mode`` and ``scan_en`` are both 1 and ``scan_clk``, at
 up to 100 MHz, clocks all flip-flops. A full shift takes 681 cycles,
 6.81 us at 100 MHz. In functional mode both are 0 and ``scan_mode`` must
-be static. Each ``scan_out`` bit then follows the last flip-flop of its
-chain and carries no meaning. The chains are inserted during
-implementation, so only the final netlist has them, and in the RTL
-``scan_out`` is tied low. The block's sign-off covers these two modes
+be static. Each ``scan_out`` bit leaves its chain through an AND gate
+with ``scan_mode``, so it is 0 in functional mode, as in the RTL, where
+``scan_out`` is tied low. The chains are inserted during implementation,
+so only the final netlist has them. The block's sign-off covers these two modes
 only. Capture cycles at speed, with ``scan_mode`` 1 and ``scan_en`` 0, are
 not part of the delivered views.
 

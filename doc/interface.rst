@@ -166,8 +166,10 @@ section derives.
      - scan chains
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0, and ``scan_out``
-carries no meaning. The chains are inserted during implementation, so in
-the RTL ``scan_in`` is unread and ``scan_out`` is tied low. Chain 0 holds
+is 0. The chains are inserted during implementation, so in the RTL
+``scan_in`` is unread and ``scan_out`` is tied low, and in the final
+netlist each ``scan_out`` bit is its chain's last bit gated by
+``scan_mode``. Chain 0 holds
 the link domain, chain 1 the ring domain and chains 2 to 15 the core
 domain.
 

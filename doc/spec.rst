@@ -962,20 +962,20 @@ access.
 7.2 Bands
 ---------
 
-The floorplan follows the data flow in horizontal bands. The starting
-heights in the following table come from the macro height of 33.6 um with
-a 2 um keep-out on each side, and the floorplan script derives them from
-the outline and the macro size by query.
+The floorplan follows the data flow in horizontal bands. The heights in
+the following table come from the macro height of 33.6 um with a 2 um
+keep-out on each side, and the floorplan script derives them from the
+outline and the macro size by query.
 
 ==========  =================  ==========================================================================
 Band        Height             Contents
 ==========  =================  ==========================================================================
-south       about 4 um         the receive flip-flops in four 64-bit slices, each under the channel of
-                               one line-store pair, with the slot, beat, valid and credit flip-flops at
-                               the middle. The transmit flip-flops and the transmit FIFO's read side are
-                               east of the middle. The ``clk_d2d`` pin is at the middle of the edge.
-line store  about 37.6 um      the four line-store pairs in a row above the receive flip-flops
-middle      about 27 um        slot table, order queues, arbiter, live bits and the core sides of both
+south       12 um              the receive flip-flops in four 64-bit slices, each under the channel of
+                               one line-store pair, and the other link registers within 24 um of the
+                               ``clk_d2d`` pin at the middle of the edge, the transmit flip-flops east
+                               of it
+line store  37.6 um            the four line-store pairs in a row above the receive flip-flops
+middle      about 23 um        slot table, order queues, arbiter, live bits and the core sides of both
                                FIFOs
 north       about 39.4 um      the two hash banks facing each other across the request pipeline, below
                                the request pins at the middle of the edge, and the response register
@@ -984,16 +984,23 @@ west        about 10 um wide   ring node, registers, reset synchronisers and the
                                whole height
 ==========  =================  ==========================================================================
 
-The link domain lies within about 45 um of the ``clk_d2d`` pin, which keeps
-the link tree shallow (section 8.1).
+The link domain lies within about 50 um of the ``clk_d2d`` pin, which keeps
+the link tree shallow (section 8.1). The placer left alone puts the
+completion FIFO's entries and the transmit FIFO's read side near their
+core-side readers, about 100 um from the pin. The link registers other
+than the receive data are therefore fixed in the south band, within
+24 um of the pin, for global placement, which draws their logic after
+them, and released for legalisation.
 
 7.3 Macros
 ----------
 
 Macros k and k+4 take the same 64 data bits, so they face each other
-across one 8 um channel. The four pairs stand in a row, 4 um apart and
-centred on the ``clk_d2d`` pin, so the row is 4 x 24.72 + 3 x 4 = 110.9 um
-wide and its outer channels are 43.1 um from the middle. In the kit's
+across one 12 um channel, which leaves 8 um of rows between the
+keep-outs for the write-pin hold cells and 250 M5 tracks for the
+channel's 192 data nets. The four pairs stand in a row, 4 um apart and
+centred on the ``clk_d2d`` pin, so the row is 4 x 28.72 + 3 x 4 = 126.9 um
+wide and its outer channels are 49.1 um from the middle. In the kit's
 unrotated view all pins are on the west edge, with the read data at the
 bottom and the clocks at the top. Macro k is therefore placed at R180 and
 macro k+4 at MX, which puts both pin edges on the channel, the clock,
@@ -1015,12 +1022,14 @@ following table gives. North and south pins are on M5 and west pins on M4.
 Interface      Edge    Pins    Placement
 =============  ======  ======  ==========================================================
 request        north   53      middle, above the request pipeline
-response       north   525     ``rsp_data`` in 64-bit groups above the line-store slice
-                               that drives them, the rest at the middle
+response       north   525     ``rsp_data`` in four groups of 128 bits, one for each
+                               line-store pair, west to east beside the request pins,
+                               the rest at the middle
 ``clk_core``   north   1       middle
 D2D receive    south   265     data in four 64-bit groups under the slices, slot, beat
                                and valid at the middle
-D2D transmit   south   49      east of the middle, ``d2d_tx_credit`` with them
+D2D transmit   south   49      just east of ``clk_d2d``, under the first eastern
+                               macro, ``d2d_tx_credit`` with them
 ``clk_d2d``    south   1       middle
 ring           west    101     ``ring_in_*``, ``ring_node_id`` and ``ring_out_*``
 test           west    35      ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,

@@ -89,6 +89,7 @@ export MAX_ROUTING_LAYER     = M7
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl

@@ -43,23 +43,26 @@ set macro_width  [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
 # Band and channel widths in um
-set south_band    10.0
+set south_band    14.0
 set north_band     8.0
 set store_channel 12.0
+set store_gap      4.0
 set hash_channel  14.0
 set keep_out       2.0
 
 # Line store: macros k and k+4 take the same receive slice, so they face
 # each other across one channel. Both are flipped so that their clock,
 # enable and address pins are at the channel's south end, next to the
-# receive flip-flops, and their read data at its north end. The outer
-# pairs stand at the core's edges and the gaps between pairs are equal.
+# receive flip-flops, and their read data at its north end. The pairs
+# stand close together, centred on clk_d2d, which keeps the receive
+# slices and the write clocks near the link clock root.
 set pair_width [expr {2 * $macro_width + $store_channel}]
-set pair_gap   [expr {($core_width - 4 * $pair_width) / 3}]
+set pair_gap   $store_gap
+set store_x    [expr {$middle - (4 * $pair_width + 3 * $pair_gap) / 2}]
 set store_y    [expr {$core_y0 + $south_band}]
 set store_top  [expr {$store_y + $macro_height}]
 for {set j 0} {$j < 4} {incr j} {
-  set pair_x [expr {$core_x0 + $j * ($pair_width + $pair_gap)}]
+  set pair_x [expr {$store_x + $j * ($pair_width + $pair_gap)}]
   set channel_middle($j) [expr {$pair_x + $pair_width / 2}]
   place_macro -macro_name $line_store($j) -location [list $pair_x $store_y] -orientation R180
   place_macro -macro_name $line_store([expr {$j + 4}]) \
@@ -137,12 +140,10 @@ place_pin_row [concat req_valid [bits req_addr 0 39] [bits req_id 0 4] [bits req
 place_pin_row [concat rsp_valid [bits rsp_id 0 4] [bits rsp_tag 0 5] rsp_error] \
   north [expr {$middle + 0.5}] [expr {$middle + $request_zone}]
 
+set slice_width [expr {($core_width - 2 * $request_zone) / 4}]
 for {set j 0} {$j < 4} {incr j} {
-  set pair_x [expr {$core_x0 + $j * ($pair_width + $pair_gap)}]
-  set from [expr {max($core_x0, $pair_x - $pair_gap / 2)}]
-  set to   [expr {min($core_x1, $pair_x + $pair_width + $pair_gap / 2)}]
-  if {$j == 1} { set to   [expr {$middle - $request_zone}] }
-  if {$j == 2} { set from [expr {$middle + $request_zone}] }
+  set from [expr {$core_x0 + $j * $slice_width + ($j >= 2 ? 2 * $request_zone : 0)}]
+  set to   [expr {$from + $slice_width}]
   set slices [concat [bits rsp_data [expr {64 * $j}] [expr {64 * $j + 63}]] \
                      [bits rsp_data [expr {64 * ($j + 4)}] [expr {64 * ($j + 4) + 63}]]]
   place_pin_row $slices north $from $to
@@ -150,7 +151,7 @@ for {set j 0} {$j < 4} {incr j} {
 
 # South edge: clk_d2d at the middle among the receive controls, each
 # receive data slice under the channel of its line-store pair, and the
-# transmit port under the gap between the two eastern pairs
+# transmit port just east of clk_d2d, under the first eastern macro
 place_pin_row {clk_d2d} south [expr {$middle - 0.5}] [expr {$middle + 0.5}]
 place_pin_row [concat d2d_rx_valid d2d_rx_beat [bits d2d_rx_slot 0 6]] \
   south [expr {$middle - 3.0}] [expr {$middle - 0.5}]
@@ -160,9 +161,9 @@ for {set j 0} {$j < 4} {incr j} {
     [expr {$channel_middle($j) - $store_channel / 2}] [expr {$channel_middle($j) + $store_channel / 2}]
 }
 
-set transmit_x [expr {$core_x0 + 3 * $pair_width + 2 * $pair_gap}]
+set transmit_x [expr {$middle + $pair_gap / 2}]
 place_pin_row [concat d2d_tx_credit d2d_tx_valid [bits d2d_tx_slot 0 6] [bits d2d_tx_addr 0 39]] \
-  south [expr {$transmit_x + 1.0}] [expr {$transmit_x + $pair_gap - 1.0}]
+  south [expr {$transmit_x + 0.5}] [expr {$transmit_x + $macro_width - 0.5}]
 
 # West edge, north of the line store: test and reset pins, clk_ring at
 # the middle of the stretch, and the ring ports above it

@@ -34,7 +34,6 @@ set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_
 
 # The functional bounds on the scan ports give way to their shift budget
 unset_path_exceptions -from [get_ports scan_in[*]]
-unset_path_exceptions -to [get_ports scan_out[*]]
 unset_input_delay -clock clk_core [get_ports scan_in[*]]
 unset_output_delay -clock clk_core [get_ports scan_out[*]]
 

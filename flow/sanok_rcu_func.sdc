@@ -125,10 +125,8 @@ set_max_delay -ignore_clock_latency 888.889 -from [get_ports scan_in[*]]
 # Idle scan inputs, no hold check
 set_false_path -hold -from [get_ports scan_in[*]]
 
-# Idle scan outputs, bounded by the shortest period
-set_max_delay -ignore_clock_latency 888.889 -to [get_ports scan_out[*]]
-# Idle scan outputs, no hold check
-set_false_path -hold -to [get_ports scan_out[*]]
+# scan_out is gated by scan_mode, so it is constant here and needs no
+# exception
 
 # ----------------------------------------------------------------------
 # Crossings

@@ -95,6 +95,20 @@ proc scan_stitch_remove_if_unloaded {block inst} {
   }
 }
 
+# scan_out stays low while scan_mode is 0, as in the RTL, so that the
+# chains do not toggle the port in functional mode
+proc scan_stitch_gate {block name source_net scan_mode near} {
+  set vt [lindex [split [[$near getMaster] getName] _] end]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_$vt] $name]
+  $gate setLocation {*}[$near getLocation]
+  $gate setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}d]
+  [$gate findITerm A] connect $source_net
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm Y] connect $output
+  return $output
+}
+
 # The RTL ties scan_out low: drive it from the chain instead
 proc scan_stitch_drive_output {block name buffer_name source_net near} {
   set port_net [[$block findBTerm $name] getNet]
@@ -218,6 +232,7 @@ proc scan_stitch_all {plan} {
     }
   }
   set scan_en [scan_stitch_input_net $block scan_en scan_en_buffer [lindex [dict get $flops core] 0]]
+  set scan_mode [scan_stitch_input_net $block scan_mode scan_mode_buffer [lindex [dict get $flops core] 0]]
 
   set report {}
   foreach {domain chains} $plan {
@@ -250,7 +265,8 @@ proc scan_stitch_all {plan} {
           [$inst findITerm QN] connect $previous
         }
       }
-      scan_stitch_drive_output $block "scan_out\[$index\]" scan_out${index}_buffer $previous [lindex $order end]
+      set gated [scan_stitch_gate $block scan_out${index}_gate $previous $scan_mode [lindex $order end]]
+      scan_stitch_drive_output $block "scan_out\[$index\]" scan_out${index}_buffer $gated [lindex $order end]
       lappend report [format "%-3d %-5s %5d  %s  %s" $index $domain [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
     }

@@ -42,6 +42,7 @@ PLACED     = ("PLACED", "FIRM", "FIXED", "LOCKED", "COVER")
 BUFFER     = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 INVERTER   = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP  = re.compile(r"^SDFH")
+AND_GATE   = re.compile(r"^AND2")
 PLAIN_FLOP = re.compile(r"^DFF")
 
 
@@ -290,6 +291,24 @@ def check_chains(report, block):
         if domains[inst.getName()] is None:
             problems.append(f"the clock of {inst.getName()} comes from no domain's clock mux")
 
+    # scan_mode and the nets that buffer it
+    mode_nets, queue = set(), [block.findBTerm("scan_mode").getNet()] if block.findBTerm("scan_mode") else []
+    while queue:
+        current = queue.pop()
+        if current is None or current.getName() in mode_nets:
+            continue
+        mode_nets.add(current.getName())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and BUFFER.match(inst.getMaster().getName()) and not INVERTER.match(inst.getMaster().getName()):
+                queue.append(inst.getFirstOutput().getNet())
+
+    # A chain passes an AND gate whose other input is scan_mode
+    def gated_by_mode(iterm):
+        others = [other.getNet() for other in iterm.getInst().getITerms()
+                  if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
+        return len(others) == 1 and others[0] is not None and others[0].getName() in mode_nets
+
     def next_stops(net):
         stops, queue, seen = [], [net], set()
         while queue:
@@ -305,7 +324,7 @@ def check_chains(report, block):
                 master = inst.getMaster().getName()
                 if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SI":
                     stops.append(("flop", inst))
-                elif BUFFER.match(master):
+                elif BUFFER.match(master) or (AND_GATE.match(master) and gated_by_mode(iterm)):
                     queue.append(inst.getFirstOutput().getNet())
         return stops
 

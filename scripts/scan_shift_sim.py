@@ -20,6 +20,7 @@ THRESHOLD_FLAVOURS = ("R", "L", "SL")
 BUFFER_CELL        = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_\w+$")
 INVERTER_CELL      = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 SCAN_CELL          = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
+AND_CELL           = re.compile(r"^AND2\w*_ASAP7_75t_\w+$")
 PHYSICAL_CELL      = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 CHAINS             = 16
 
@@ -77,9 +78,25 @@ class Nets:
 
 def trace_chains(instances, aliases):
     nets = Nets(aliases)
+    # scan_mode and the nets that buffer it
+    mode_nets = {nets.find("scan_mode")}
+    grown = True
+    while grown:
+        grown = False
+        for cell, name, pins in instances:
+            if BUFFER_CELL.match(cell) and nets.find(pins.get("A", "")) in mode_nets and nets.find(pins.get("Y", "")) not in mode_nets:
+                mode_nets.add(nets.find(pins["Y"]))
+                grown = True
+
+    # A chain passes an AND gate whose other input is scan_mode
     loads = {}
     for cell, name, pins in instances:
-        if BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell):
+        if AND_CELL.match(cell) and {"A", "B", "Y"} <= pins.keys():
+            inputs = [nets.find(pins["A"]), nets.find(pins["B"])]
+            for data, mode in (inputs, inputs[::-1]):
+                if mode in mode_nets and data not in mode_nets:
+                    loads.setdefault(data, []).append(("buffer", name, nets.find(pins["Y"]), False))
+        elif BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell):
             if "A" in pins and "Y" in pins:
                 loads.setdefault(nets.find(pins["A"]), []).append(("buffer", name, nets.find(pins["Y"]), bool(INVERTER_CELL.match(cell))))
         elif SCAN_CELL.match(cell) and "SI" in pins:

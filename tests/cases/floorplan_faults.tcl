@@ -4,7 +4,7 @@
 
 # Deliberate test faults: check_floorplan.py must fail on the macro
 # orientation, the pin sides and the scan chains of the database written
-# here. FAULT_INPUT is a placed database, FAULT_OUTPUT the faulty copy.
+# here, and on chain 1's output gate. FAULT_INPUT is a placed database, FAULT_OUTPUT the faulty copy.
 
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
@@ -58,5 +58,18 @@ $core_input disconnect
 $link_input connect $core_source
 $core_input connect $link_source
 puts "crossed the scan inputs of [[$link_input getInst] getName] and [[$core_input getInst] getName]"
+
+# Chain 1's output gate enabled by scan_en in place of scan_mode
+set gate [$block findInst scan_out1_gate]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_en_net [[[$iterm getInst] getFirstOutput] getNet]
+    break
+  }
+}
+[$gate findITerm B] disconnect
+[$gate findITerm B] connect $scan_en_net
+puts "enabled [$gate getName] by [$scan_en_net getName]"
 
 write_db $::env(FAULT_OUTPUT)
