@@ -108,7 +108,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SANOK_FLOW_SDC         = $(FLOW_DIR)/sanok_rcu_flow.sdc
 
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# SLVT, about 15% faster than LVT at SS: with LVT the core tree spread
+# from 299 to 356 ps at SS after the floorplan put slot-table registers
+# beside the line-store row
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 
 # Hold is repaired 15 ps past zero at both corners, which covers the TT
 # corner between them and the gap to sign-off's extraction

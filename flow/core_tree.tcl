@@ -15,9 +15,9 @@
 set block [ord::get_db_block]
 
 # A small group keeps its ICGx1, whose slower edge then lands with the
-# larger groups'. Root and leaf buffers are SLVT, which keeps the latest
-# groups under the specification's 350 ps at SS (356 ps with LVT).
-set gate_master  ICGx3_ASAP7_75t_L
+# larger groups'. Gates, root and leaf buffers are SLVT, like the tree
+# builder's buffers: with LVT the tree spread from 299 to 356 ps at SS.
+set gate_master  ICGx3_ASAP7_75t_SL
 set small_group  8
 set group_limit  40
 set leaf_size    32
@@ -186,7 +186,7 @@ puts [format "Core tree: %d chain buffers cut, gated mean %.1f ps, ungated mean 
 # flip-flops gets the next weaker or stronger gate, in two rounds. An
 # ICGx1 is kept to groups of small_group or fewer, where its slow edge
 # stays within the band.
-set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set size_band 12.0
 for {set round 0} {$round < 2} {incr round} {
   set all {}

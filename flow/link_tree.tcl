@@ -14,13 +14,13 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Link buffers are SLVT, about 15% faster than LVT at SS, because the
-# far receive slices lie 72 um of wire from the clock pin
+# Link buffers and gates are SLVT, about 15% faster than LVT at SS,
+# because the outer receive slices lie 49 um of wire from the clock pin
 set trunk_buffer  BUFx24_ASAP7_75t_SL
 set leaf_buffer   BUFx16f_ASAP7_75t_SL
 set write_buffer  BUFx16f_ASAP7_75t_SL
 set gate_buffer   BUFx16f_ASAP7_75t_SL
-set gate_master   ICGx3_ASAP7_75t_L
+set gate_master   ICGx3_ASAP7_75t_SL
 set leaf_size     32
 set leaf_gap      [expr {round(6.0 * $dbu)}]
 set pair_gap      [expr {round(20.0 * $dbu)}]

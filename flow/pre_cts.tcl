@@ -15,10 +15,10 @@ set core  [$block getCoreArea]
 # all three toward scan_clk on the west edge. They are fixed there, so
 # that legalisation moves the cells around them and not them: the south
 # band is full, and a movable multiplexer ended 35 um from its pin.
-# Each also becomes the LVT AO22x2, 10 ps faster at SS than the RVT cell
-# of the RTL, on the same footprint.
+# Each also becomes the SLVT AO22x2, faster at SS than the RVT cell of
+# the RTL, on the same footprint.
 source [file join [file dirname [info script]] clock_queries.tcl]
-set mux_master [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+set mux_master [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 
 foreach {domain port} {core clk_core d2d clk_d2d ring clk_ring} {
   set mux [$block findInst u_${domain}_clock_mux.u_mux]
