@@ -131,8 +131,9 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
 # Detailed routing stops after its seven search passes (0 to 6). In run
 # r06 they took the violations from 28,185 to 29 in two hours at 11
 # threads; the eighth, the stubborn-tiles pass, then grew from 20 to
-# 49 GB without removing one. What is left is reported as a miss.
-export DETAILED_ROUTE_END_ITERATION = 7
+# 49 GB without removing one. What is left is reported as a miss. The
+# value is the last pass run: 7 still ran the stubborn-tiles pass.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # ----------------------------------------------------------------------
 # Final report
