@@ -29,16 +29,24 @@ r05   99cdf0c, 592c146       detailed   -152.7       -41,836      (in WNS)  -15.
 r06   5bb3da7                detailed   -54.2        -13,872      -94.6     +13.5  0         29      8,127 hold
                              routing,   (flow)       (flow, all)  (flow)                     pass 6  cells
                              killed
+r07   05f4338, r06's global  detailed   as r06       as r06       as r06    as     0         29      as r06
+      routing                routing,                                       r06              pass 6
+                             stopped
+r08   75a95a7                global     -130.7       -44,054      (in WNS)  +13.9  0         none    8,014 hold
+                             routing    (flow, GRT)  (flow, GRT)                                     cells
+r09   0aec357, r08's         global     -116.5       -52,809      (in WNS)  +15.0  0         none    7,948 hold
+      placement              routing    (flow, GRT)  (flow, GRT)                                     cells
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
 sign-off SDC run. Rows r05 and r06 give the flow SDC at global routing:
 r05 the flow's report on global-routing parasitics (worst of all clocks,
 TNS of all), r06 placement parasitics per clock (TNS of all clocks), and
-the hold figure is the flow's own at global routing. DRC is the
-detailed router's violation count after the pass named. Run r06's
-router was killed for memory in its seventh pass. Each row's
-record follows below.
+the hold figure is the flow's own at global routing. Rows r08 and r09
+give the flow's report on global-routing parasitics, like r05. DRC is
+the detailed router's violation count after the pass named. Run r06's
+router was killed for memory in its eighth pass, and run r07 was
+stopped in the same pass. Each row's record follows below.
 
 2 Records
 =========
@@ -48,6 +56,9 @@ record follows below.
 * ``r04_depth10_placement.rst``: the sweep and completion paths at depth 10
 * ``r05_first_trees.rst``: first clock trees, repair order, the link tree's one-cluster leaf
 * ``r06_first_full_pass.rst``: rebuilt trees, global and detailed routing of the first full pass
+* ``r07_route_rerun.rst``: r06's detailed routing again, and the router's end iteration
+* ``r08_floorplan.rst``: compact line-store row and link anchors
+* ``r09_slvt_trees.rst``: SLVT clock cells on r08's placement
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed) and
 ``sanok_rcu_r06.png`` (run r06, global routing) are drawn by

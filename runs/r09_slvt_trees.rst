@@ -1,0 +1,80 @@
+========================================
+Run r09: SLVT clock cells
+========================================
+
+Run r09 is commit 0aec357 with the router's end iteration at 6 (commit
+614e42d). It takes the synthesis, floorplan and placement of run r08,
+whose inputs are unchanged, and runs ``make cts grt`` at 4 threads and
+``make route final views`` at 12 (``ROUTE_CORES=12`` on the command
+line).
+
+1 Cause
+=======
+
+In run r08 the core tree spread from 299.3 to 356.3 ps at SS after the
+tree step, over the specification's 350 ps. Its ungated registers sit
+behind a chain of six delay buffers that matches them to the gated
+groups, so the gated branches set the insertion delay: the multiplexer,
+the root buffer, four levels of the tree builder's ``BUFx12f`` to the
+clock gates, the gate and a leaf buffer.
+
+2 Fix
+=====
+
+The tree builder's buffers, the core and link clock gates and the three
+clock multiplexers are now SLVT, like the root, trunk and leaf buffers
+that the project's scripts already placed. The tree step reported::
+
+  Core tree: 3 chain buffers cut, gated mean 287.3 ps, ungated mean 291.0 ps at SS
+  Tree of u_core_clock_mux.u_mux: 9557 sinks, 265.3 to 306.6 ps at SS, mean 287.5 ps
+  Link tree: 474 sinks, 120.7 to 156.1 ps at SS, receive flip-flops 128.4 to 147.4 ps, write clocks 137.3 to 147.8 ps
+
+3 Results at global routing
+===========================
+
+The following table compares runs r08 and r09 on the same placement.
+The trees are from the project's clock-tree script on the global-routing
+database (placement estimate, late with the 5% derate). Setup and hold
+are the flow's reports on global-routing parasitics.
+
+================================  ==================  ==================
+Figure                            r08                 r09
+================================  ==================  ==================
+core insertion at SS              383.6 ps (tree      338.3 ps
+                                  step's database)
+core skew at SS, TT, FF           68.7, 62.4, 60.2    84.8, 75.2, 73.8
+link insertion at SS              190.5 ps            171.3 ps
+link skew at SS, TT, FF           52.4, 49.6, 49.9    53.2, 53.0, 54.3
+earliest core macro pin at SS     -26.5 ps            -52.5 ps
+setup WNS, global routing         -130.7 ps           -116.5 ps
+setup TNS, global routing         -44.1 ns            -52.8 ns
+hold WNS, global routing          +13.9 ps            +15.0 ps
+hold cells                        8,014               7,948
+overflow, M2 usage                0, 52%              0, 53%
+SLVT share                        none                9.38% of 63,639
+================================  ==================  ==================
+
+The core insertion delay now meets 350 ps at SS. The core skew misses
+80 ps at SS by 4.8 ps, and only because of one pin: the read clock of
+line-store macro 5 arrives at 253.5 ps, 52.5 ps ahead of the mean
+register arrival, where the others lie within 32 ps. The script that
+hangs each macro clock pin on the tree chose its feeding net from
+placement estimates of the tree step, before hold repair and global
+routing moved the arrivals. Without that pin the core tree spans
+about 270 to 338 ps. The line-store write clocks still trail the
+earliest receive flip-flops (171.3 against 130.9 ps at SS), and the link
+tree is 21 ps over the plan's 150 ps at SS.
+
+On global-routing parasitics the worst setup endpoints were
+``u_arbiter.serve_tag[0]`` (clk_core, -116.4 ps) and ``d2d_tx_addr[16]``
+(clk_d2d, -11.1 ps, against -94.6 ps on a transmit output in run r06).
+
+Hold cells were 535.8 um2 of 8,812.2 um2, 6.08% (D2D ports 54.3, domain
+crossings 5.2, macro pins 35.8, scan chains 427.7, other 12.8 um2).
+
+4 Detailed routing
+==================
+
+Detailed routing started at 12 threads with the router's end iteration
+at 6. Its result, the final database and the sign-off run are recorded
+in the next revision of this record.
