@@ -1119,7 +1119,10 @@ so each level between a gate and its flip-flops would be taken from the
 enable path. The ungated flip-flops' delay chain is then shortened until
 their mean matches the gated groups'. The macro clock pins are hung on
 the finished tree, each from the tree net that brings it closest to 20
-ps ahead of the flip-flops' mean.
+ps ahead of the flip-flops' mean. A pin that still lands more than 10 ps
+ahead of that target gets further buffers in series, at most three. All
+the tree's cells are SLVT, because with LVT cells the core tree spread to
+356 ps at SS.
 
 The macro clock pins are clocked early, by at most 35 ps at SS. That
 gives the bank read in the probe loop and the line-store read more time,
@@ -1228,7 +1231,9 @@ that the rows sum to the measured total.
 -------------------------
 
 Synthesis maps to RVT cells. LVT cells may be used anywhere, and SLVT
-cells only where repair needs them for setup, up to 28% of all cells.
+cells only where repair needs them for setup, and in the clock trees
+(buffers, clock gates and multiplexers), which keeps the core tree under
+350 ps at SS, up to 28% of all cells.
 SLVT cells are kept off the receive and macro-input hold paths, where
 their speed at FF would cost hold cells. The project's script counts the
 share on the final database.

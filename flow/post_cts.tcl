@@ -150,6 +150,34 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# A pin whose nearest nets all arrive early keeps its feed and gets up to
+# three more buffers in series. In run r09 the read clock of line-store
+# macro 5 was left 35 ps early at this step and 52.5 ps early after
+# global routing, where the specification allows 35.
+set macro_early 10.0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach entry $macro_pins {
+    lassign $entry inst pin mux
+    set iterm [$inst findITerm $pin]
+    set early [expr {$target([$mux getName]) - [clock_arrival "[$inst getName]/$pin" slow]}]
+    if {$early <= $macro_early} continue
+    set name "clock_macro_delay_${round}_[incr added]"
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    set input [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation {*}$location($inst,$pin)
+    $buffer setPlacementStatus PLACED
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
 foreach entry $macro_pins {
   lassign $entry inst pin mux
   set name "[$inst getName]/$pin"
