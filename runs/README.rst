@@ -36,6 +36,8 @@ r08   75a95a7                global     -130.7       -44,054      (in WNS)  +13.
                              routing    (flow, GRT)  (flow, GRT)                                     cells
 r09   0aec357, r08's         global     -116.5       -52,809      (in WNS)  +15.0  0         none    7,948 hold
       placement              routing    (flow, GRT)  (flow, GRT)                                     cells
+r10   8cf0ba7, r09's         clock      -69.1        -19,355      (in WNS)  +15.0  none      none    7,586 hold
+      placement              tree       (flow, all)  (flow, all)                                     cells
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -43,7 +45,8 @@ sign-off SDC run. Rows r05 and r06 give the flow SDC at global routing:
 r05 the flow's report on global-routing parasitics (worst of all clocks,
 TNS of all), r06 placement parasitics per clock (TNS of all clocks), and
 the hold figure is the flow's own at global routing. Rows r08 and r09
-give the flow's report on global-routing parasitics, like r05. DRC is
+give the flow's report on global-routing parasitics, like r05, and row
+r10 the flow's repair log after the tree (flow SDC, both corners). DRC is
 the detailed router's violation count after the pass named. Run r06's
 router was killed for memory in its eighth pass, and run r07 was
 stopped in the same pass. Each row's record follows below.
@@ -59,6 +62,7 @@ stopped in the same pass. Each row's record follows below.
 * ``r07_route_rerun.rst``: r06's detailed routing again, and the router's end iteration
 * ``r08_floorplan.rst``: compact line-store row and link anchors
 * ``r09_slvt_trees.rst``: SLVT clock cells on r08's placement
+* ``r10_macro_clock_delay.rst``: delay buffers for a macro clock pin left early by the tree
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed) and
 ``sanok_rcu_r06.png`` (run r06, global routing) are drawn by
