@@ -68,7 +68,9 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
   entries. The transmit outputs miss by 11.1 ps.
 - The core skew at SS (84.8 ps) and the macro clock lead (52.5 ps), both
   from the read clock of line-store macro 5, which the tree step hung on
-  too early a net.
+  too early a net. From commit 8cf0ba7 the tree step adds delay buffers
+  to such a pin, which put it on its target in run r10 (tree step only);
+  run r09's routing predates that.
 - The link tree is 171.3 ps at SS against the plan's 150 ps, and the
   line-store write clocks trail the earliest receive flip-flops.
 - Every row of `signoff/pending`.
