@@ -34,8 +34,9 @@ r07   05f4338, r06's global  detailed   as r06       as r06       as r06    as  
                              stopped
 r08   75a95a7                global     -130.7       -44,054      (in WNS)  +13.9  0         none    8,014 hold
                              routing    (flow, GRT)  (flow, GRT)                                     cells
-r09   0aec357, r08's         global     -116.5       -52,809      (in WNS)  +15.0  0         none    7,948 hold
-      placement              routing    (flow, GRT)  (flow, GRT)                                     cells
+r09   0aec357, r08's         detailed   -116.5       -52,809      (in WNS)  +15.0  0         29      7,948 hold
+      placement              routing    (flow, GRT)  (flow, GRT)                             pass 6  cells
+                             and GDS
 r10   8cf0ba7, r09's         clock      -69.1        -19,355      (in WNS)  +15.0  none      none    7,586 hold
       placement              tree       (flow, all)  (flow, all)                                     cells
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============

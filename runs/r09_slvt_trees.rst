@@ -75,6 +75,20 @@ crossings 5.2, macro pins 35.8, scan chains 427.7, other 12.8 um2).
 4 Detailed routing
 ==================
 
-Detailed routing started at 12 threads with the router's end iteration
-at 6. Its result, the final database and the sign-off run are recorded
-in the next revision of this record.
+Detailed routing ran at 12 threads and stopped after pass 6, as set,
+in 2 hours 5 minutes and at 22 GB at most::
+
+  pass 0   29,502   27 min      pass 4   53   5 min
+  pass 1    5,478   38 min      pass 5   29   1 min
+  pass 2    4,772   30 min      pass 6   29   1 min
+  pass 3      333   23 min
+
+  Viol/Layer          M2     M3
+  Metal Spacing       18      7
+  Short                0      4
+
+The four shorts are gated clock nets of order-queue entries and one
+slot-table entry, each touching VDD on M3. Fill, the final database and
+the GDS followed in 3 minutes, so run r09 is the first run with a
+routed database and a GDS. Its 29 router violations stand as misses,
+for an ECO on the routed database.

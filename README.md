@@ -9,24 +9,23 @@ the core clock to each waiter in its own request order. The block is
 SystemVerilog, implemented flat in ASAP7 with OpenROAD-flow-scripts, at
 about 52,000 cells and ten `fakeregfile_128x64` macros.
 
-![Layout after global routing, cells coloured by unit](runs/sanok_rcu_r09.png)
+![Final layout, cells coloured by unit](runs/sanok_rcu_r09.png)
 
-The picture is run r09 (commit 0aec357) after global routing: the four
+The picture is run r09's final database (commit 0aec357): the four
 line-store pairs in a row centred on `clk_d2d` at the south, hash banks
 at the north, order queues (purple) around the banks, slot table (blue)
 between and beside the rows, receive flip-flops (red) under the
 line-store channels and the other link registers (orange) beside
 `clk_d2d`.
 
-**Status: not signed off.** No run has a routed database yet. Run r09
-(commits 0aec357 and 614e42d) reaches global routing with no overflow,
-with the core clock tree within 350 ps of insertion delay at SS and the
-link tree within 80 ps of skew; its detailed routing was started for
-the next revision. The earlier floorplan's detailed routing stopped at
-29 violations twice (runs r06 and r07), each time in the router's
-stubborn-tiles pass, which outgrew the machine's memory. Setup misses
-on the core's order-queue and clock-gate paths remain. Open items stand
-in `signoff/pending`.
+**Status: not signed off.** Run r09 (commits 0aec357 and 614e42d) is
+the first with a routed database and a GDS. Detailed routing left 29
+violations (25 spacing on M2 and M3, 4 shorts of gated clock nets to
+VDD on M3). At global routing its core clock tree met 350 ps of
+insertion delay at SS and its link tree 80 ps of skew. Its full sign-off
+run was started on the final database and is not part of this revision.
+Setup misses on the core's order-queue and arbiter paths remain. Open
+items stand in `signoff/pending`.
 
 The RTL is frozen at commit dcb1c19 (section "RTL freeze" below).
 
@@ -57,10 +56,10 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 
 ## Open
 
-- Detailed routing, GDS, the hand-off views and the full sign-off run.
-  Run r09's detailed routing was started at 12 threads, ending with the
-  router's seventh pass (end iteration 6), since the eighth outgrew 47 GB
-  in runs r06 and r07.
+- The full sign-off run and the own checks on run r09's final database,
+  and its 29 router violations, for an ECO on the routed database. The
+  router now ends with its seventh pass (end iteration 6), since the
+  eighth outgrew 47 GB in runs r06 and r07.
 - Setup misses in the core: the order-queue done flags after the tree
   (-74.2 ps) and the arbiter's served slot and tag on global-routing
   parasitics (-116.4 ps) in run r09. The logic part is the popped
