@@ -34,9 +34,9 @@ r07   05f4338, r06's global  detailed   as r06       as r06       as r06    as  
                              stopped
 r08   75a95a7                global     -130.7       -44,054      (in WNS)  +13.9  0         none    8,014 hold
                              routing    (flow, GRT)  (flow, GRT)                                     cells
-r09   0aec357, r08's         detailed   -116.5       -52,809      (in WNS)  +15.0  0         29      7,948 hold
-      placement              routing    (flow, GRT)  (flow, GRT)                             pass 6  cells
-                             and GDS
+r09   0aec357, r08's         sign-off   -109.5       -45,200      (in WNS)  -30.5  0         29      7,948 hold
+      placement              (GDS,      (sign-off)   (sign-off)             shift            router  cells
+                             views)                                         FF               0 DRC
 r10   8cf0ba7, r09's         clock      -69.1        -19,355      (in WNS)  +15.0  none      none    7,586 hold
       placement              tree       (flow, all)  (flow, all)                                     cells
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
@@ -45,9 +45,11 @@ Row r03 gives the flow's own repair log (flow SDC, both corners), not a
 sign-off SDC run. Rows r05 and r06 give the flow SDC at global routing:
 r05 the flow's report on global-routing parasitics (worst of all clocks,
 TNS of all), r06 placement parasitics per clock (TNS of all clocks), and
-the hold figure is the flow's own at global routing. Rows r08 and r09
-give the flow's report on global-routing parasitics, like r05, and row
-r10 the flow's repair log after the tree (flow SDC, both corners). DRC is
+the hold figure is the flow's own at global routing. Row r08
+gives the flow's report on global-routing parasitics, like r05, row r09
+the sign-off run's figures (worst of all clocks and modes, TNS of the
+func SS setup misses), and row r10 the flow's repair log after the tree
+(flow SDC, both corners). DRC is
 the detailed router's violation count after the pass named. Run r06's
 router was killed for memory in its eighth pass, and run r07 was
 stopped in the same pass. Each row's record follows below.

@@ -92,3 +92,50 @@ slot-table entry, each touching VDD on M3. Fill, the final database and
 the GDS followed in 3 minutes, so run r09 is the first run with a
 routed database and a GDS. Its 29 router violations stand as misses,
 for an ECO on the routed database.
+
+5 Sign-off
+==========
+
+``signoff run signoff/sanok_rcu.toml --record`` ran on the final database
+from a checkout at commit 614e42d, whose flow equals 0aec357's but for
+the router's end iteration, in 17 minutes at 8 jobs::
+
+  SIGNOFF FAIL sanok_rcu (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, placement, macros, grid, antenna, power, ir, drc, corners, parasitics, sdc, constrained, exceptions, record; open: crossings, routing, lvs, slack, clocks, electrical
+
+Each failed check in that line failed only on a row of the pending file
+of that checkout under which nothing failed any more, so the bench,
+coverage, mutants, gate simulation (synthesised and final netlists),
+equivalence, structure, placement, macros, grid, antenna, power, IR
+drop, DRC, corners, parasitics and the constraint checks passed. The
+following table gives the main figures (``runs/signoff.csv``).
+
+======================================  =================================
+Figure                                  Value
+======================================  =================================
+setup slack, func, SS / TT / FF         -109.5 / +95.1 / +143.2 ps
+hold slack, func, SS / TT / FF          +24.6 / +15.1 / +7.1 ps
+hold slack, shift, SS / TT / FF         -4.4 / -19.7 / -30.5 ps
+static IR drop                          1.65% (11.6 mV)
+workload power                          96.3 mW
+router violations read by sign-off      11
+DRC violations judged                   0
+clock slew, worst                       116.2 ps (limit 60 ps at TT)
+======================================  =================================
+
+The misses, each now a row of ``signoff/pending``::
+
+  slack | setup/func/SS | -0.10949 ns (at least 0), u_commit.join_slot[0]$_SDFF_PN0_/QN to u_order_queues.g_queue[20].g_entry[1].done$_SDFF_PN0_/D; 832 of 21700 endpoints miss, by 45.2 ns in all
+  slack | output_hold/shift/FF | -0.030541 ns (at least 0), u_ring_node.ring_out_data[30]$_SDFF_PP0_/QN to ring_out_data[30]; 97 of 639 endpoints miss, by 1.824 ns in all
+  routing | shorts | 4 shorts: VDD to u_slot_table.g_slot[97].entry_clk on M3 at 36.585 59.130 um, ...
+  crossings | other/* | *, scan_out: matches no crossing that an earlier entry has not taken
+  clocks | slew/func/TT | 116.24 ps (at most 60), u_probe.d_tag[0]$_SDFF_PN0_/CLK; 628 of 10163 pins over
+  electrical | slew/func/SS | 69 pins over; worst u_core_clock_mux.u_mux/A2 0.6359 ns (at most 0.32)
+
+The project's own scripts on the final database: the scan shift
+simulation returned the pattern on all 16 chains, the reset simulation
+passed, the SLVT share is 9.38% and the hold cells are 6.08% of
+standard-cell area, as on the global-routing database. The floorplan
+check failed its macro-orientation item, because the macro-pin hold
+cells split the write-data nets by which it pairs the macros. The clock
+tree script on the routed database had not finished when this record
+was written.

@@ -18,14 +18,15 @@ between and beside the rows, receive flip-flops (red) under the
 line-store channels and the other link registers (orange) beside
 `clk_d2d`.
 
-**Status: not signed off.** Run r09 (commits 0aec357 and 614e42d) is
-the first with a routed database and a GDS. Detailed routing left 29
-violations (25 spacing on M2 and M3, 4 shorts of gated clock nets to
-VDD on M3). At global routing its core clock tree met 350 ps of
-insertion delay at SS and its link tree 80 ps of skew. Its full sign-off
-run was started on the final database and is not part of this revision.
-Setup misses on the core's order-queue and arbiter paths remain. Open
-items stand in `signoff/pending`.
+**Status: not signed off.** Run r09 (final database of commit 0aec357,
+sign-off at 614e42d) is the first full pass from a clean checkout to a
+routed database, GDS, hand-off views and a whole `signoff` run in both
+modes: SIGNOFF FAIL, with every miss listed in `signoff/pending`.
+Functional hold is met at SS, TT and FF, static IR drop is 1.65%, DRC
+and the bench, coverage, mutants, gate simulation and equivalence pass.
+Setup misses by 109.5 ps at SS on the core's order-queue done flags,
+shift-mode hold misses on the ring outputs by up to 30.5 ps, and the
+router left 11 violations that sign-off reads, 4 of them shorts to VDD.
 
 The RTL is frozen at commit dcb1c19 (section "RTL freeze" below).
 
@@ -35,47 +36,48 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Cells | about 48,000 logic cells | 47,608 logic cells at `ORDER_DEPTH` 10 | r03 synthesis |
-| clk_core setup at SS | 888.9 ps, 25 ps uncertainty, 5% OCV | -116.4 ps on `u_arbiter.serve_tag[0]`, flow SDC on global-routing parasitics | r09, 0aec357 |
-| clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | -11.1 ps on `d2d_tx_addr[16]` (same); -94.6 ps on `d2d_tx_slot[2]` in run r06, before the transmit port moved beside `clk_d2d` | r09, 0aec357 |
-| Hold at SS, TT and FF, both modes | met | +15.0 ps in the flow's report at global routing; not signed off | r09, 0aec357 |
+| Cells | about 48,000 logic cells | 48,338 logic cells (sign-off's count), 63,639 placed | r09 sign-off |
+| clk_core setup at SS | 888.9 ps, 25 ps uncertainty, 5% OCV | -109.5 ps, `u_commit.join_slot[0]` to an order-queue done flag; 832 of 21,700 endpoints, TNS -45.2 ns; +95.1 ps at TT, +143.2 ps at FF | r09 sign-off |
+| clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | within the clk_core figure above (worst of all clocks) | r09 sign-off |
+| Hold, functional mode | met at SS, TT and FF | +24.6, +15.1 and +7.1 ps | r09 sign-off |
+| Hold, shift mode | met at SS, TT and FF | -4.4, -19.7 and -30.5 ps on `ring_out_data` outputs | r09 sign-off |
 | clk_core insertion, skew (SS, TT, FF, both modes) | 350 ps, 80 ps | 338.3 ps late with the 5% derate at SS; skew 84.8, 75.2 and 73.8 ps at SS, TT and FF, set by one early macro clock pin; placement estimate on the global-routing database | r09, `scripts/clock_tree_report.py` |
-| Macro clock lead at SS | at most 35 ps | 52.5 ps on line-store macro 5's read clock, the other core macro pins within 32 ps | r09, same |
-| clk_d2d insertion at SS, skew | under 150 ps, 80 ps | 171.3 ps, skew 53.2 ps (receive flip-flops from 130.9 ps); write clocks up to 171.3 ps | r09, same |
-| Hold cells, by cause | under 8% of standard-cell area | 6.08% (535.8 of 8,812.2 um2): D2D ports 54.3, crossings 5.2, macro pins 35.8, scan chains 427.7, other 12.8 um2; global-routing database, not yet the routed one | r09, `scripts/hold_cells_report.py` |
-| SLVT share | at most 28% of cells | 9.38% of 63,639 cells, global-routing database | r09, `scripts/vt_share.py` |
-| Starting utilisation | 54%, 3:2 outline | 54.0%, core 172.10 x 114.75 um | r08, 75a95a7 |
-| Global routing overflow | none | 0, M2 53% used | r09, 0aec357 |
-| Static IR drop | 2% per rail, 2 mW per macro | not measured | open |
-| Request, response, return rates | 100% each | 100, 100, 100 | bench workload, dcb1c19 |
-| Return latency | 4 link + 7 core cycles (10,222 ps) | 7,135 ps worst, uncontended | bench workload, dcb1c19 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff --only mutants`, CI at 631971d |
-| Coverage | 90% lines and branches | 100% (522 lines), 100% (183 branches) | `signoff --only coverage`, CI at 631971d |
-| Gate simulation, synthesised netlist | every run passes | 12 of 12 runs, 4 starts each | `signoff --only gatesim -D stage=5_1_grt`, r06 |
-| Gate simulation, final netlist | every run passes | 1 of 12 runs in r06, where the bench's check that `scan_out` is 0 in functional mode failed; each `scan_out` bit is now gated by `scan_mode`, not yet run through `signoff` | r06; fix in 75a95a7 |
+| Macro clock lead at SS | at most 35 ps | 52.5 ps on line-store macro 5's read clock, the other core macro pins within 32 ps (global-routing database) | r09, same |
+| clk_d2d insertion at SS, skew | under 150 ps, 80 ps | 171.3 ps, skew 53.2 ps (global-routing database) | r09, same |
+| Hold cells, by cause | under 8% of standard-cell area | 6.08% (535.8 of 8,812.2 um2): D2D ports 54.3, crossings 5.2, macro pins 35.8, scan chains 427.7, other 12.8 um2; final routed database | r09, `scripts/hold_cells_report.py` |
+| SLVT share | at most 28% of cells | 9.38% of 63,639 cells, final database | r09, `scripts/vt_share.py` |
+| Starting utilisation | 54%, 3:2 outline | 54.0%, core 172.10 x 114.75 um; 59.4% placed | r09 |
+| Routing | no violation | 29 router violations after its seventh pass; 11 read by sign-off (7 M3 spacing, 4 M3 shorts to VDD) | r09 |
+| DRC | no class beyond a stock block's | 0 | r09 sign-off |
+| Static IR drop | 2% per rail, 2 mW per macro | 1.65% (11.6 mV), 96.3 mW workload power | r09 sign-off |
+| Request, response, return rates | 100% each | 100, 100, 100 | r09 sign-off (bench) |
+| Return latency | 4 link + 7 core cycles (10,222 ps) | 7,135 ps worst, uncontended | r09 sign-off (bench) |
+| Mutants | 85% of 30, 70% of 20 control | 96.7%, control 100% | r09 sign-off |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | r09 sign-off |
+| Gate simulation, synthesised and final netlists | every run passes | every run passes | r09 sign-off |
+| Scan shift simulation, final netlist | every chain returns its pattern | 16 of 16 chains | r09, `scripts/scan_shift_sim.py` |
 
 ## Open
 
-- The full sign-off run and the own checks on run r09's final database,
-  and its 29 router violations, for an ECO on the routed database. The
-  router now ends with its seventh pass (end iteration 6), since the
-  eighth outgrew 47 GB in runs r06 and r07.
-- Setup misses in the core: the order-queue done flags after the tree
-  (-74.2 ps) and the arbiter's served slot and tag on global-routing
-  parasitics (-116.4 ps) in run r09. The logic part is the popped
-  completion slot's and the served slot's fan-out to the 320 queue
-  entries. The transmit outputs miss by 11.1 ps.
+- Every row of `signoff/pending`, which are run r09's misses.
+- Setup at SS: the served and joined slots' fan-out to the 320
+  order-queue done flags (-109.5 ps), the first RTL candidate.
+- The router's 29 violations, 4 of them M3 shorts of gated clock nets
+  to VDD, for an ECO on the routed database. The router now ends with
+  its seventh pass (end iteration 6), since the eighth outgrew 47 GB in
+  runs r06 and r07.
+- Hold in shift mode on the ring outputs, clock slew at TT and the slew
+  at the clock multiplexers' inputs.
 - The core skew at SS (84.8 ps) and the macro clock lead (52.5 ps), both
-  from the read clock of line-store macro 5, which the tree step hung on
-  too early a net. From commit 8cf0ba7 the tree step adds delay buffers
-  to such a pin, which put it on its target in run r10 (tree step only);
-  run r09's routing predates that.
-- The link tree is 171.3 ps at SS against the plan's 150 ps, and the
-  line-store write clocks trail the earliest receive flip-flops.
-- Every row of `signoff/pending`.
-- Two mutants survive the bench. Neither can change an output: an order-
-  queue entry written half a cycle early that is never read before its own
-  edge, and one arbiter serve at the first edge of a core reset.
+  from the read clock of line-store macro 5. From commit 8cf0ba7 the
+  tree step adds delay buffers to such a pin, which put it on its target
+  in run r10 (tree step only); run r09 predates that.
+- The link tree is 171.3 ps at SS against the plan's 150 ps.
+- The own clock-tree measurement on the routed database, and the
+  floorplan check's macro pairing on the final database (see
+  `signoff/pending`).
+- One mutant survives the bench: a clock gate's clock inverted in one
+  order-queue entry.
 
 ## RTL freeze
 
