@@ -136,6 +136,9 @@ simulation returned the pattern on all 16 chains, the reset simulation
 passed, the SLVT share is 9.38% and the hold cells are 6.08% of
 standard-cell area, as on the global-routing database. The floorplan
 check failed its macro-orientation item, because the macro-pin hold
-cells split the write-data nets by which it pairs the macros. The clock
+cells split the write-data nets by which it pairs the macros. It now
+traces those nets back through buffers, and then passed on the final
+database; it still fails on a copy in which one macro's write data are
+moved to a net of their own. The clock
 tree script on the routed database had not finished when this record
 was written.

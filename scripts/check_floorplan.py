@@ -202,8 +202,23 @@ def check_macros(report, block, settings):
     if len(line_store) != 8 or len(banks) != 2:
         problems.append(f"{len(line_store)} macros are written on clk_d2d and {len(banks)} on clk_core, against 8 and 2")
 
+    # Hold cells on the write pins split the shared nets, so each net is
+    # traced back through buffers to the one that drives them
+    def source_net(net):
+        for _ in range(64):
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                break
+            inst = drivers[0].getInst()
+            master = inst.getMaster().getName()
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+            if not BUFFER.match(master) or INVERTER.match(master) or len(inputs) != 1:
+                break
+            net = inputs[0].getNet()
+        return net.getName()
+
     def data_nets(macro):
-        return {iterm.getNet().getName() for iterm in macro.getITerms()
+        return {source_net(iterm.getNet()) for iterm in macro.getITerms()
                 if iterm.getMTerm().getName().startswith("wdata_in") and iterm.getNet() is not None}
 
     pairs = []

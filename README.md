@@ -73,8 +73,7 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
   tree step adds delay buffers to such a pin, which put it on its target
   in run r10 (tree step only); run r09 predates that.
 - The link tree is 171.3 ps at SS against the plan's 150 ps.
-- The own clock-tree measurement on the routed database, and the
-  floorplan check's macro pairing on the final database (see
+- The own clock-tree measurement on the routed database (see
   `signoff/pending`).
 - One mutant survives the bench: a clock gate's clock inverted in one
   order-queue entry.
