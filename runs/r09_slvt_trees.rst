@@ -139,6 +139,18 @@ check failed its macro-orientation item, because the macro-pin hold
 cells split the write-data nets by which it pairs the macros. It now
 traces those nets back through buffers, and then passed on the final
 database; it still fails on a copy in which one macro's write data are
-moved to a net of their own. The clock
-tree script on the routed database had not finished when this record
-was written.
+moved to a net of their own. The clock-tree
+script on the final database and SPEF read the following (late, 5%
+derate)::
+
+  PASS  func SS core: insertion 311.2 ps, limit 350
+  PASS  func SS core: skew 79.1 ps, limit 80
+  FAIL  func SS core: earliest of 12 macro clock pins -49.8 ps from the mean register arrival, at most 35 early
+  PASS  func SS link: insertion 154.5 ps, limit 350
+  PASS  func SS link: skew 34.6 ps, limit 80
+  FAIL  func SS link: link insertion 154.5 ps, under 150
+  FAIL  func SS link: latest line-store write clock 147.8 ps, earliest of 265 receive flip-flops 125.3 ps
+
+Insertion delay and skew meet the specification's 350 and 80 ps in both
+modes at SS, TT and FF (core skew 70.6 ps at TT and 67.7 ps at FF). The
+plan's three tree targets above are missed.

@@ -41,9 +41,9 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 | clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | within the clk_core figure above (worst of all clocks) | r09 sign-off |
 | Hold, functional mode | met at SS, TT and FF | +24.6, +15.1 and +7.1 ps | r09 sign-off |
 | Hold, shift mode | met at SS, TT and FF | -4.4, -19.7 and -30.5 ps on `ring_out_data` outputs | r09 sign-off |
-| clk_core insertion, skew (SS, TT, FF, both modes) | 350 ps, 80 ps | 338.3 ps late with the 5% derate at SS; skew 84.8, 75.2 and 73.8 ps at SS, TT and FF, set by one early macro clock pin; placement estimate on the global-routing database | r09, `scripts/clock_tree_report.py` |
-| Macro clock lead at SS | at most 35 ps | 52.5 ps on line-store macro 5's read clock, the other core macro pins within 32 ps (global-routing database) | r09, same |
-| clk_d2d insertion at SS, skew | under 150 ps, 80 ps | 171.3 ps, skew 53.2 ps (global-routing database) | r09, same |
+| clk_core insertion, skew (SS, TT, FF, both modes) | 350 ps, 80 ps | 311.2 ps and 79.1 ps at SS, 246.8 and 70.6 ps at TT, 214.9 and 67.7 ps at FF (late, 5% derate; final SPEF) | r09, `scripts/clock_tree_report.py` |
+| Macro clock lead at SS | at most 35 ps | 49.8 ps on line-store macro 5's read clock, the other core macro pins within 32 ps | r09, same |
+| clk_d2d insertion at SS, skew | under 150 ps (plan), 350 ps and 80 ps | 154.5 ps, skew 34.6 ps at SS; latest write clock 147.8 ps against receive flip-flops from 125.3 ps | r09, same |
 | Hold cells, by cause | under 8% of standard-cell area | 6.08% (535.8 of 8,812.2 um2): D2D ports 54.3, crossings 5.2, macro pins 35.8, scan chains 427.7, other 12.8 um2; final routed database | r09, `scripts/hold_cells_report.py` |
 | SLVT share | at most 28% of cells | 9.38% of 63,639 cells, final database | r09, `scripts/vt_share.py` |
 | Starting utilisation | 54%, 3:2 outline | 54.0%, core 172.10 x 114.75 um; 59.4% placed | r09 |
@@ -68,13 +68,13 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
   runs r06 and r07.
 - Hold in shift mode on the ring outputs, clock slew at TT and the slew
   at the clock multiplexers' inputs.
-- The core skew at SS (84.8 ps) and the macro clock lead (52.5 ps), both
-  from the read clock of line-store macro 5. From commit 8cf0ba7 the
-  tree step adds delay buffers to such a pin, which put it on its target
-  in run r10 (tree step only); run r09 predates that.
-- The link tree is 171.3 ps at SS against the plan's 150 ps.
-- The own clock-tree measurement on the routed database (see
-  `signoff/pending`).
+- The macro clock lead at SS (49.8 ps), from the read clock of
+  line-store macro 5, which also puts the core skew at 79.1 ps. From
+  commit 8cf0ba7 the tree step adds delay buffers to such a pin, which
+  put it on its target in run r10 (tree step only); run r09 predates
+  that.
+- The link tree is 154.5 ps at SS against the plan's 150 ps, and the
+  latest write clock trails the earliest receive flip-flops.
 - One mutant survives the bench: a clock gate's clock inverted in one
   order-queue entry.
 
