@@ -122,7 +122,10 @@ DRC violations judged                   0
 clock slew, worst                       116.2 ps (limit 60 ps at TT)
 ======================================  =================================
 
-The misses, each now a row of ``signoff/pending``::
+With the rewritten ``signoff/pending``, ``signoff run --only
+crossings,routing,lvs,slack,clocks,electrical,record`` on the same
+database ended ``SIGNOFF PARTIAL`` with each of these groups OPEN and the
+record check passing. The misses, each now a row of the pending file::
 
   slack | setup/func/SS | -0.10949 ns (at least 0), u_commit.join_slot[0]$_SDFF_PN0_/QN to u_order_queues.g_queue[20].g_entry[1].done$_SDFF_PN0_/D; 832 of 21700 endpoints miss, by 45.2 ns in all
   slack | output_hold/shift/FF | -0.030541 ns (at least 0), u_ring_node.ring_out_data[30]$_SDFF_PP0_/QN to ring_out_data[30]; 97 of 639 endpoints miss, by 1.824 ns in all

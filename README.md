@@ -21,7 +21,11 @@ line-store channels and the other link registers (orange) beside
 **Status: not signed off.** Run r09 (final database of commit 0aec357,
 sign-off at 614e42d) is the first full pass from a clean checkout to a
 routed database, GDS, hand-off views and a whole `signoff` run in both
-modes: SIGNOFF FAIL, with every miss listed in `signoff/pending`.
+modes. It ended SIGNOFF FAIL because the pending file of that checkout
+still held rows for checks that now pass; with this revision's
+`signoff/pending`, a run of the failing groups (`--only
+crossings,routing,lvs,slack,clocks,electrical,record`) ends OPEN, every
+miss under a row.
 Functional hold is met at SS, TT and FF, static IR drop is 1.65%, DRC
 and the bench, coverage, mutants, gate simulation and equivalence pass.
 Setup misses by 109.5 ps at SS on the core's order-queue done flags,
