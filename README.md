@@ -19,9 +19,10 @@ line-store channels and the other link registers (orange) beside
 `clk_d2d`.
 
 **Status: not signed off.** Run r09 (final database of commit 0aec357,
-sign-off at 614e42d) is the first full pass from a clean checkout to a
-routed database, GDS, hand-off views and a whole `signoff` run in both
-modes. It ended SIGNOFF FAIL because the pending file of that checkout
+sign-off at 614e42d) is the first full pass to a routed database, GDS,
+hand-off views and a whole `signoff` run in both modes. It took the
+synthesis of run r06 and the placement of run r08, whose inputs are
+unchanged; one `make signoff` from a clean checkout has not been run. It ended SIGNOFF FAIL because the pending file of that checkout
 still held rows for checks that now pass; with this revision's
 `signoff/pending`, a run of the failing groups (`--only
 crossings,routing,lvs,slack,clocks,electrical,record`) ends OPEN, every
