@@ -162,17 +162,9 @@ for {set round 0} {$round < 3} {incr round} {
     set iterm [$inst findITerm $pin]
     set early [expr {$target([$mux getName]) - [clock_arrival "[$inst getName]/$pin" slow]}]
     if {$early <= $macro_early} continue
-    set name "clock_macro_delay_${round}_[incr added]"
-    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    set input [$iterm getNet]
-    $iterm disconnect
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
+    set buffer [buffer_loads [list $iterm] $macro_buffer clock_macro_delay_]
     $buffer setLocation {*}$location($inst,$pin)
-    $buffer setPlacementStatus PLACED
+    incr added
   }
   if {!$added} break
   estimate_parasitics -placement

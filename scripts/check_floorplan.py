@@ -206,15 +206,13 @@ def check_macros(report, block, settings):
     # traced back through buffers to the one that drives them
     def source_net(net):
         for _ in range(64):
-            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-            if len(drivers) != 1:
+            source = driver(net)
+            if source is None:
                 break
-            inst = drivers[0].getInst()
-            master = inst.getMaster().getName()
-            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
-            if not BUFFER.match(master) or INVERTER.match(master) or len(inputs) != 1:
+            master = source.getInst().getMaster().getName()
+            if not BUFFER.match(master) or INVERTER.match(master) or source.getInst().getFirstInput().getNet() is None:
                 break
-            net = inputs[0].getNet()
+            net = source.getInst().getFirstInput().getNet()
         return net.getName()
 
     def data_nets(macro):
