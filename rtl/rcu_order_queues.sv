@@ -17,7 +17,7 @@ module rcu_order_queues #(
 
   // Slot state and completions
   input  logic [127:0]         slot_done,
-  input  logic [127:0]         slot_done_next,
+  input  logic [127:0]         slot_push_done,
   input  logic                 completion_valid,
   input  logic [6:0]           completion_slot,
 
@@ -56,7 +56,7 @@ module rcu_order_queues #(
   logic [POINTER_BITS-1:0] found_pointer;
 
   // State of the pushed slot after this edge
-  assign push_done = slot_done_next[oq_push_slot];
+  assign push_done = slot_push_done[oq_push_slot];
 
   // Head sweep
   // Completions are matched by slot number, but a link reset fails many

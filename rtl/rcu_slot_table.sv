@@ -36,7 +36,7 @@ module rcu_slot_table #(
   // Slot states
   output logic [127:0] slot_done,
   output logic [127:0] slot_failed,
-  output logic [127:0] slot_done_next,
+  output logic [127:0] slot_push_done,
   output logic         completion_valid,
   output logic [6:0]   completion_slot,
 
@@ -216,8 +216,13 @@ module rcu_slot_table #(
 
     assign slot_done[s]      = state_reg[1];
     assign slot_failed[s]    = state_reg == FAILED;
-    assign slot_done_next[s] = state_next[1];
     assign freed[s]          = released;
+
+    // Done after this edge, for a slot that stage C pushes. That slot is
+    // joined or being taken, so no release applies, and the join and
+    // serve decodes are left out to keep them off the order queues' done
+    // flags.
+    assign slot_push_done[s] = state_reg[1] | completed | (link_down & (pending | offered));
   end
 
   // Free slot choice

@@ -241,7 +241,7 @@ module sanok_rcu #(
   // Slot states and completions
   logic [127:0] slot_done;
   logic [127:0] slot_failed;
-  logic [127:0] slot_done_next;
+  logic [127:0] slot_push_done;
   logic         completion_valid;
   logic [6:0]   completion_slot;
   logic         cmp_rd_pop;
@@ -449,7 +449,7 @@ module sanok_rcu #(
     .wr_halt          (tx_wr_halt),
     .slot_done        (slot_done),
     .slot_failed      (slot_failed),
-    .slot_done_next   (slot_done_next),
+    .slot_push_done   (slot_push_done),
     .completion_valid (completion_valid),
     .completion_slot  (completion_slot),
     .live_clear_valid (live_clear_valid),
@@ -482,7 +482,7 @@ module sanok_rcu #(
     .oq_push_slot     (oq_push_slot),
     .oq_push_tag      (oq_push_tag),
     .slot_done        (slot_done),
-    .slot_done_next   (slot_done_next),
+    .slot_push_done   (slot_push_done),
     .completion_valid (completion_valid),
     .completion_slot  (completion_slot),
     .pop              (pop),
