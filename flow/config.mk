@@ -113,6 +113,10 @@ export SANOK_FLOW_SDC         = $(FLOW_DIR)/sanok_rcu_flow.sdc
 # beside the line-store row
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 
+# Routed wires raised slews up to 12% over the placement estimate in run
+# r09 (scan_en at the slot-table flip-flops), so repair leaves 20%
+export SLEW_MARGIN = 20
+
 # Hold is repaired 15 ps past zero at both corners, which covers the TT
 # corner between them and the gap to sign-off's extraction
 export HOLD_SLACK_MARGIN = 15

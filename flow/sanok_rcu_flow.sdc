@@ -44,6 +44,15 @@ set_input_delay {*}$scan_clock -max 3000 [get_ports scan_in[*]]
 set_output_delay {*}$scan_clock -min 0    [get_ports scan_out[*]]
 set_output_delay {*}$scan_clock -max 3000 [get_ports scan_out[*]]
 
+# Shift mode samples every other output on scan_clk too, so that hold
+# repair pads those outputs for the scan tree
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} { lappend data_outputs $port }
+}
+set_output_delay {*}$scan_clock -min 0    -add_delay $data_outputs
+set_output_delay {*}$scan_clock -max 3000 -add_delay $data_outputs
+
 # scan_en reaches every flip-flop and clock gate, so it is timed here
 # and repair buffers it. Both mode files hold it constant.
 set_input_delay {*}$scan_clock -min 0    [get_ports scan_en]

@@ -54,15 +54,6 @@ from   = ["rst_core_n", "rst_d2d_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "each domain's reset pin is asynchronous and feeds only its own two-stage reset synchroniser"
 
-# Scan outputs in functional mode. The chain ends move with stitching, so
-# the entry is narrowed by its destination alone.
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the link and ring chains end on flip-flops of their own domains, and scan_out, timed on clk_core, carries no meaning while scan_en is 0"
-
 # FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
