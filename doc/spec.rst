@@ -434,7 +434,10 @@ Each entry carries a done flag, and the queue's head is ready when the
 head entry's flag is set. The flag is set in three ways:
 
 * at the push, from the state that the slot will have after this edge,
-  which counts a completion or failure at the same edge
+  which counts a completion or failure at the same edge. A pushed slot is
+  joined or newly taken and cannot be released at that edge, so the
+  state is formed from the slot's done flag, its completion and the link
+  state, without the join and serve decodes
 * at the edge at which a completion names the entry's slot, so that a
   head exposed by a pop is ready at once if its slot has completed
 * by a sweep that checks one queue's head against the slot states in each

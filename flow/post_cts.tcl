@@ -179,18 +179,6 @@ foreach entry $macro_pins {
 detailed_placement
 
 # ----------------------------------------------------------------------
-# Slew repair
-# ----------------------------------------------------------------------
-
-# The multiplexers went to their clock pins before the tree, far from the
-# scan_mode inverter that selects them (636 ps at their select pins at SS
-# in run r09). The flow's repair after global routing is skipped, so
-# slew and load are repaired here once the tree stands.
-repair_design_helper
-detailed_placement
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------
 

@@ -36,6 +36,16 @@ foreach {domain port} {core clk_core d2d clk_d2d ring clk_ring} {
 detailed_placement
 check_placement
 
+# Slew repair
+# Moving the multiplexers stretched their select nets from the scan_mode
+# inverter across the die (636 ps of slew at SS in run r09), and the
+# flow's repair after global routing is skipped. The resizer runs here,
+# ahead of the edits below: after the tree scripts' edits it crashed in
+# repair_design (signal 11 in findFlatDbNet).
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 # ----------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------
