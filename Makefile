@@ -30,7 +30,7 @@ VIEWS       := $(CURDIR)/build/views
 PYTHON      ?= python3
 CHECK_ODB   := $(BUILD)/results/6_final.odb
 
-.PHONY: model synth floorplan place cts grt route final views signoff signoff-checks clean
+.PHONY: model synth floorplan place cts grt route eco final views signoff signoff-checks clean
 
 model:
 	$(MAKE) -C model
@@ -59,6 +59,16 @@ ROUTE_CORES ?= $(shell echo $$(( $(NUM_CORES) < 8 ? $(NUM_CORES) : 8 )))
 
 route:
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_4_routed.odb
+	$(MAKE) eco
+
+# Nets that the router left in violations are routed again on its
+# database (5_4_routed.odb), and the result becomes 5_route.odb for the
+# final stage. The router rereads the whole block, at about the memory
+# of its first pass.
+eco:
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(BUILD)/results/5_5_eco.odb $(BUILD)/results/5_route.odb
 
 final:
 	$(ORFS_LATE) do-finish do-gds
