@@ -1114,12 +1114,16 @@ reaches 9,522 flip-flops at the first synthesis, most of them behind 584
 clock gates.
 
 A ``BUFx16f`` beside the multiplexer takes the tool's tree, so that the
-multiplexer drives one short net. Every clock gate drives its group
-directly, or through one level of ``BUFx16f`` leaves where the group has
-more than 40 flip-flops, and the gates are sized so that each group
-lands near the mean arrival. A gate's enable is timed at its clock pin,
-so each level between a gate and its flip-flops would be taken from the
-enable path. The ungated flip-flops' delay chain is then shortened until
+multiplexer drives one short net. A clock gate drives its group directly
+where the group has at most 16 flip-flops within 30 um of half-perimeter,
+or at most eight. A larger or more spread group is halved across its
+longer side until each part meets that rule, and each part gets a
+``BUFx16f`` leaf. A group with more than four leaves gets ``BUFx24``
+trunk buffers over clusters of at most six leaves. Clock buffers whose
+loads see more than 72 ps of slew at SS (about 60 ps at TT) are upsized,
+and the gates are then sized so that each group lands near the mean
+arrival. A gate's enable is timed at its clock pin, so each level
+between a gate and its flip-flops is taken from the enable path. The ungated flip-flops' delay chain is then shortened until
 their mean matches the gated groups'. The macro clock pins are hung on
 the finished tree, each from the tree net that brings it closest to 20
 ps ahead of the flip-flops' mean. A pin that still lands more than 10 ps

@@ -6,10 +6,11 @@
 # levels below its clock gate, and then delays the ungated registers by
 # a chain of buffers to match. A gate's enable is timed at the gate's
 # clock pin, two levels ahead of the flip-flops that it gates, which cost
-# the enable paths 100 to 200 ps. Here each core gate with up to 40
-# flip-flops drives them directly and a larger group gets one level of
-# leaf buffers. The ungated registers' delay chain is then shortened,
-# and the gates are sized to bring each group to the mean arrival.
+# the enable paths 100 to 200 ps. Here each core gate with up to 16
+# flip-flops close together drives them directly, and a larger or spread
+# group gets one level of leaf buffers. The ungated registers' delay
+# chain is then shortened, and the gates are sized to bring each group
+# to the mean arrival.
 # It needs the constraints of the built tree (post_cts.tcl).
 
 set block [ord::get_db_block]
@@ -19,10 +20,12 @@ set block [ord::get_db_block]
 # builder's buffers: with LVT the tree spread from 299 to 356 ps at SS.
 set gate_master  ICGx3_ASAP7_75t_SL
 set small_group  8
-set group_limit  40
-set leaf_size    32
+set leaf_size    16
+set leaf_span    [expr {30 * [$block getDbUnitsPerMicron]}]
 set leaf_buffer  BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set leaves       0
+set trunks       0
 
 set core_mux  [$block findInst u_core_clock_mux.u_mux]
 set core_root [[$core_mux findITerm Y] getNet]
@@ -50,6 +53,23 @@ proc core_split_means {root} {
     }
   }
   return [list [mean $gated] [mean $ungated]]
+}
+
+# Members {x y iterm} cut in two across their longer side until each
+# part holds at most size members within a half-perimeter of span, or
+# fewer than eight
+proc leaf_clusters {members size span} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $size && ($width + $height <= $span || [llength $members] < 8)} {
+    return [list $members]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [leaf_clusters [lrange $sorted $half end] $size $span]]
 }
 
 # ----------------------------------------------------------------------
@@ -102,18 +122,37 @@ foreach gate $gates {
     $gate swapMaster [[ord::get_db] findMaster $gate_master]
   }
 
-  # A large group gets one level of leaf buffers, cut into bands in x
-  if {[llength $sinks] > $group_limit} {
-    set members {}
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] ok x y
-      lappend members [list $x $y $iterm]
+  # A large or spread group gets one level of leaf buffers over compact
+  # clusters. Gates driving 14 to 40 flip-flops spread over up to 60 um
+  # reached 116 ps of clock slew at TT in run r09, against 60.
+  set members {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    lappend members [list $x $y $iterm]
+  }
+  set clusters [leaf_clusters $members $leaf_size $leaf_span]
+  if {[llength $sinks] > $small_group && [llength $clusters] > 1} {
+    foreach cluster $clusters {
+      buffer_loads [lmap member $cluster {lindex $member 2}] $leaf_buffer core_leaf_
+      incr leaves
     }
-    incr leaves [buffer_in_bands [lsort -integer -index 0 $members] $leaf_size $leaf_buffer core_leaf_]
+    # More than four leaves get trunk buffers over clusters of leaves, so
+    # that the gate drives a few pins
+    if {[llength $clusters] > 4} {
+      set leaf_members {}
+      foreach iterm [input_loads $gated_net] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend leaf_members [list $x $y $iterm]
+      }
+      foreach part [leaf_clusters $leaf_members 6 [expr {2 * $leaf_span}]] {
+        buffer_loads [lmap member $part {lindex $member 2}] $trunk_buffer core_trunk_
+        incr trunks
+      }
+    }
   }
   incr flattened
 }
-puts "Core gates: $flattened of [llength $gates] gates rebuilt, $removed subtree buffers removed, $leaves leaf buffers under large groups"
+puts "Core gates: $flattened of [llength $gates] gates rebuilt, $removed subtree buffers removed, $leaves leaf and $trunks trunk buffers under large groups"
 detailed_placement
 estimate_parasitics -placement
 
@@ -177,6 +216,38 @@ puts [format "Core tree: %d chain buffers cut, gated mean %.1f ps, ungated mean 
   $cut $gated_mean $ungated_mean]
 
 # ----------------------------------------------------------------------
+# Clock drivers against slew
+# ----------------------------------------------------------------------
+
+# A clock buffer whose loads see more than 72 ps of slew at SS, about
+# 60 ps at TT, gets the next stronger cell, in two rounds
+set buffer_sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+for {set round 0} {$round < 2} {incr round} {
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output [net_driver $net]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    set index [lsearch $buffer_sizes [[$driver getMaster] getName]]
+    if {$index < 0 || $index == [llength $buffer_sizes] - 1} continue
+    set worst 0.0
+    foreach iterm [input_loads $net] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > 72.0} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index + 1}]]]
+      incr upsized
+    }
+  }
+  puts "Clock drivers against slew, round $round: $upsized buffers upsized"
+  if {!$upsized} break
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
 # Gate sizes against the mean arrival
 # ----------------------------------------------------------------------
 
@@ -188,7 +259,7 @@ puts [format "Core tree: %d chain buffers cut, gated mean %.1f ps, ungated mean 
 # stays within the band.
 set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set size_band 12.0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set all {}
   foreach gate $gates {
     set below {}
