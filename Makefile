@@ -65,10 +65,21 @@ route:
 # Nets that the router left in violations are routed again on its
 # database (5_4_routed.odb), and the result becomes 5_route.odb for the
 # final stage. The router rereads the whole block, at about the memory
-# of its first pass.
+# of its first pass. It can stop on a pin of an untouched net that has
+# no access point (DRT-1231); that net is then rerouted too, in a new
+# attempt.
+ECO_PINS := $(BUILD)/results/5_4_eco_pins.txt
+
 eco:
-	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(BUILD)/results/5_5_eco.odb $(BUILD)/results/5_route.odb
+	rm -f $(ECO_PINS)
+	for attempt in 1 2 3 4; do \
+	  if $(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) ECO_PINS=$(ECO_PINS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
+	    cp $(BUILD)/results/5_5_eco.odb $(BUILD)/results/5_route.odb; exit 0; \
+	  fi; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(BUILD)/logs/5_4_eco.log | cut -d' ' -f3 >> $(ECO_PINS) || exit 1; \
+	done; \
+	exit 1
 
 final:
 	$(ORFS_LATE) do-finish do-gds

@@ -13,15 +13,28 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 
+# Nets of pins that had no access point in an earlier attempt
+set block [ord::get_db_block]
+if {[file exists $::env(ECO_PINS)]} {
+  set pins [open $::env(ECO_PINS) r]
+  foreach pin [split [string trim [read $pins]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco_route: no instance for pin $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    dict set names [$net getName] 1
+  }
+  close $pins
+}
+
 # Their wires are removed and routed again around the rest, which stays.
 # The supply nets keep their shapes.
-set block [ord::get_db_block]
 global_route -start_incremental
 set rerouted 0
 foreach name [dict keys $names] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco_route: net $name of the routing report is not in the database"
+    error "eco_route: net $name is not in the database"
   }
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
