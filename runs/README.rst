@@ -39,6 +39,11 @@ r09   0aec357, r08's         sign-off   -109.5       -45,200      (in WNS)  -30.
                              views)                                         FF               0 DRC
 r10   8cf0ba7, r09's         clock      -69.1        -19,355      (in WNS)  +15.0  none      none    7,586 hold
       placement              tree       (flow, all)  (flow, all)                                     cells
+r11   805322c, then          sign-off   -95.2        -11,930      (in WNS)  -16.4  0         29      7,748 hold
+      988ba8f from the       (make      (sign-off)   (sign-off)             shift            router  cells
+      tree step              signoff)                                       FF               0 DRC
+r12   c888646, r11's         clock      -8.2         -25.1        (in WNS)  -33.1  none      none    none
+      placement              tree       (flow, all)  (flow, all)
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -48,8 +53,9 @@ TNS of all), r06 placement parasitics per clock (TNS of all clocks), and
 the hold figure is the flow's own at global routing. Row r08
 gives the flow's report on global-routing parasitics, like r05, row r09
 the sign-off run's figures (worst of all clocks and modes, TNS of the
-func SS setup misses), and row r10 the flow's repair log after the tree
-(flow SDC, both corners). DRC is
+func SS setup misses), rows r10 and r12 the flow's repair log after the
+tree (flow SDC, both corners), and row r11 the sign-off run's figures
+like r09. DRC is
 the detailed router's violation count after the pass named. Run r06's
 router was killed for memory in its eighth pass, and run r07 was
 stopped in the same pass. Each row's record follows below.
@@ -66,7 +72,10 @@ stopped in the same pass. Each row's record follows below.
 * ``r08_floorplan.rst``: compact line-store row and link anchors
 * ``r09_slvt_trees.rst``: SLVT clock cells on r08's placement
 * ``r10_macro_clock_delay.rst``: delay buffers for a macro clock pin left early by the tree
+* ``r11_clean_checkout.rst``: the first ``make signoff`` from a clean checkout
+* ``r12_leaf_clusters.rst``: leaf clusters and trunk buffers against clock slew, tree step only
 
-The pictures ``sanok_rcu_placed.png`` (run r04, placed) and
-``sanok_rcu_r06.png`` (run r06, global routing) are drawn by
+The pictures ``sanok_rcu_placed.png`` (run r04, placed),
+``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``
+and ``sanok_rcu_r11.png`` (final databases) are drawn by
 ``scripts/layout_picture.py`` with cells coloured by unit.
