@@ -59,18 +59,19 @@ ROUTE_CORES ?= $(shell echo $$(( $(NUM_CORES) < 8 ? $(NUM_CORES) : 8 )))
 
 route:
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_4_routed.odb
-	$(MAKE) eco
 
 # Nets that the router left in violations are routed again on its
 # database (5_4_routed.odb), and the result becomes 5_route.odb for the
 # final stage. The router rereads the whole block, at about the memory
 # of its first pass. It can stop on a pin of an untouched net that has
 # no access point (DRT-1231); that net is then rerouted too, in a new
-# attempt.
+# attempt. On run r11 the second attempt, which rerouted a scan-enable
+# net of many loads, left 16,168 violations after 80% of its first pass,
+# so the stage is not part of make route.
 ECO_PINS := $(BUILD)/results/5_4_eco_pins.txt
 
 eco:
+	test -f $(BUILD)/results/5_4_routed.odb || cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_4_routed.odb
 	rm -f $(ECO_PINS)
 	for attempt in 1 2 3 4; do \
 	  if $(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) ECO_PINS=$(ECO_PINS) run \

@@ -44,6 +44,9 @@ r11   805322c, then          sign-off   -95.2        -11,930      (in WNS)  -16.
       tree step              signoff)                                       FF               0 DRC
 r12   c888646, r11's         clock      -8.2         -25.1        (in WNS)  -33.1  none      none    none
       placement              tree       (flow, all)  (flow, all)
+r13   567bb16, r11's         routing    as r11       as r11       as r11    as     none      16,168  as r11
+      routed database        ECO,                                           r11              at 80%
+                             stopped                                                         pass 0
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -74,6 +77,7 @@ stopped in the same pass. Each row's record follows below.
 * ``r10_macro_clock_delay.rst``: delay buffers for a macro clock pin left early by the tree
 * ``r11_clean_checkout.rst``: the first ``make signoff`` from a clean checkout
 * ``r12_leaf_clusters.rst``: leaf clusters and trunk buffers against clock slew, tree step only
+* ``r13_route_eco.rst``: rerouting the router's violating nets on r11's routed database, stopped
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),
 ``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``

@@ -72,9 +72,12 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 - IR drop on VDD over the line-store row (2.007% against 2%), not
   analysed yet.
 - The router's 29 violations, 4 of them M3 shorts to the supplies. The
-  ECO stage (`make eco`, part of `make route` from commit 567bb16)
-  reroutes the nets in them; it has not yet completed on a routed
-  database.
+  ECO stage (`make eco`) reroutes the nets in them on the routed
+  database. On run r11's database its first attempt stopped with
+  DRT-1231 (a scan-enable pin without an access point, on a net it had
+  not touched), and its second, which rerouted that net of many loads as
+  well, had 16,168 violations after 80% of its first pass and was
+  stopped. It is therefore not part of `make route`.
 - Hold in shift mode on the transmit outputs at TT and FF.
 - Clock slew at TT. The tree step's leaf clusters (commit c888646, run
   r12) left 34 pins over 60 ps on run r11's placement against 404 before,
@@ -123,8 +126,8 @@ KLayout's Python module, all as installed on the machine, and rumur
 |---|---|
 | `.ci/run` | the test command: lock, design, bench, coverage and mutant checks, the reset simulation, the flow through placement, the early sign-off run, the floorplan and scan checks and the scan shift simulation |
 | `make model` | reference model tests and the two Murphi models (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu`; `route` ends with `make eco` |
-| `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu` |
+| `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`); not yet converging, see below |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks: scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, and insertion delay, skew and clock slew at SS, TT and FF in both modes; it fails at the end if any of them failed |
 
