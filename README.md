@@ -24,7 +24,9 @@ only), in 2 hours 50 minutes. It reached a routed database, GDS,
 hand-off views, the sign-off command in both modes and the project's own
 checks. The sign-off command ended SIGNOFF FAIL: IR drop misses 2% by
 0.007 points, and the electrical and record checks failed only on a
-stale pending row and on figures not yet recorded (both mended since).
+stale pending row and on figures not yet recorded. With this revision's
+`signoff/pending`, `signoff run --record` on the same database ended
+SIGNOFF OPEN, every miss under a row, and wrote `runs/signoff.csv`.
 Setup misses by 95.2 ps at SS in the order-queue count loop through the
 arbiter, shift-mode hold misses by up to 16.4 ps on transmit outputs at
 FF, clock slew at TT is 92.8 ps against 60, and the router left 8
