@@ -116,3 +116,11 @@ by 0.2 ps and the write clocks still trail the earliest receive
 flip-flops, by 21.1 ps at SS.
 
 The picture ``sanok_rcu_r11.png`` is the final database.
+
+With the pending file of commit e0f6168, which lists these misses,
+``signoff run signoff/sanok_rcu.toml --record`` on the same final
+database ended::
+
+  SIGNOFF OPEN sanok_rcu (not signed off): 23 passed; open: routing, ir, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv``.
