@@ -20,7 +20,9 @@ other link registers (orange) beside `clk_d2d`.
 **Status: not signed off.** Run r11 is the first `make signoff` from a
 clean checkout: synthesis to placement at commit 805322c, the tree step
 to the sign-off command at 988ba8f (a change to the tree step's scripts
-only), in 2 hours 50 minutes. It reached a routed database, GDS,
+and the specification only), in 2 hours 50 minutes. Later commits change
+the core tree's leaves (c888646, tried at the tree step only, run r12)
+and add the `make eco` target; no full run has used them yet. It reached a routed database, GDS,
 hand-off views, the sign-off command in both modes and the project's own
 checks. The sign-off command ended SIGNOFF FAIL: IR drop misses 2% by
 0.007 points, and the electrical and record checks failed only on a
@@ -71,8 +73,8 @@ Each figure names the run and commit it comes from (see `runs/README.rst`).
 - Setup at SS: the loop from each order queue's count through
   `head_ready`, the arbiter's choice and its pop back to the counts, in
   one core cycle (-95.2 ps). This needs an RTL change.
-- IR drop on VDD over the line-store row (2.007% against 2%), not
-  analysed yet.
+- IR drop on VDD (2.007% against 2%) on a short row segment that ends
+  at a line-store macro; how the grid reaches it has not been analysed.
 - The router's 29 violations, 4 of them M3 shorts to the supplies. The
   ECO stage (`make eco`) reroutes the nets in them on the routed
   database. On run r11's database its first attempt stopped with
