@@ -30,7 +30,7 @@ VIEWS       := $(CURDIR)/build/views
 PYTHON      ?= python3
 CHECK_ODB   := $(BUILD)/results/6_final.odb
 
-.PHONY: model synth floorplan place cts grt route eco final views signoff signoff-checks clean
+.PHONY: model synth floorplan place cts grt route eco final views clock-slew signoff signoff-checks clean
 
 model:
 	$(MAKE) -C model
@@ -99,6 +99,15 @@ views:
 	done
 	cp $(BUILD)/results/6_final.gds $(VIEWS)/sanok_rcu.gds
 	cp flow/sanok_rcu_func.sdc flow/sanok_rcu_shift.sdc $(VIEWS)/
+
+# Clock pin slews at TT by driving net, for judging a tree step before
+# routing (SLEW_ODB, and SLEW_SPEF as a path or 'estimate')
+SLEW_ODB  ?= $(BUILD)/results/4_cts.odb
+SLEW_SPEF ?= estimate
+
+clock-slew:
+	$(ORFS_LATE) SLEW_ODB=$(SLEW_ODB) SLEW_SPEF=$(SLEW_SPEF) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/clock_slew_estimate.tcl RUN_LOG_NAME_STEM=clock_slew
 
 # ----------------------------------------------------------------------
 # Sign-off

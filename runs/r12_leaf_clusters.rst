@@ -16,9 +16,12 @@ to 60 um, and behind a few gates of 35 to 40 flip-flops. The tree script
 let a gate drive up to 40 flip-flops directly, and larger groups got
 leaves in bands of 32 along x.
 
-The figures below come from a script that reads the tree step's
-database with TT Liberty and the placement estimate (clock wires at M5's
-values, as the tree step sets them). On run r10's tree step it counted
+The figures below come from ``make clock-slew``
+(``flow/clock_slew_estimate.tcl``, committed after these runs with the
+same method), which reads the tree step's database with TT Liberty and
+the placement estimate (clock wires at M5's values, as the tree step
+sets them). Rerun as committed on run r12's database, it gave the same
+34 pins. On run r10's tree step it counted
 961 pins over 60 ps, where sign-off counted 628 on the routed r09.
 
 2 Fix

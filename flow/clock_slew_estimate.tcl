@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# clock_slew_estimate.tcl   Clock pin slews at TT, by driving net
+# ----------------------------------------------------------------------
+
+# Reads a database from the tree step onward with TT Liberty. With
+# SLEW_SPEF set to 'estimate' the clock wires take M5's values, as the
+# tree step sets them; otherwise the SPEF given is read.
+source $::env(SCRIPTS_DIR)/util.tcl
+foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(SLEW_ODB)
+set ::clock_tree_built 1
+read_sdc [file join $::env(DESIGN_DIR) sanok_rcu_func.sdc]
+if {$::env(SLEW_SPEF) eq "estimate"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SLEW_SPEF)
+}
+
+# Input pins on clock nets
+set limit 60.0
+set block [ord::get_db_block]
+set total 0
+set over 0
+set worst [dict create]
+set count [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set name [$net getName]
+    incr total
+    if {![dict exists $worst $name] || $slew > [dict get $worst $name]} { dict set worst $name $slew }
+    if {$slew > $limit} {
+      incr over
+      dict incr count $name
+    }
+  }
+}
+
+# Nets with pins over the limit, worst first
+puts "clock input pins $total, over $limit ps at TT: $over"
+set rows [lmap name [dict keys $count] {list $name [dict get $count $name] [dict get $worst $name]}]
+foreach row [lsort -real -decreasing -index 2 $rows] {
+  lassign $row name pins slew
+  set net [$block findNet $name]
+  set box [$net getTermBBox]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+  }
+  puts [format "%-50s over %3d  worst %6.1f ps  pins %3d  %-22s %.0f x %.0f um" $name $pins $slew \
+    [llength [$net getITerms]] $driver [expr {([$box xMax] - [$box xMin]) / 1000.0}] \
+    [expr {([$box yMax] - [$box yMin]) / 1000.0}]]
+}
+puts "nets with pins over the limit: [llength $rows]"

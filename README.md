@@ -131,6 +131,7 @@ KLayout's Python module, all as installed on the machine, and rumur
 | `.ci/run` | the test command: lock, design, bench, coverage and mutant checks, the reset simulation, the flow through placement, the early sign-off run, the floorplan and scan checks and the scan shift simulation |
 | `make model` | reference model tests and the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu` |
+| `make clock-slew` | clock pin slews at TT by driving net, on the tree step's database and the placement estimate by default |
 | `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`); not yet converging, see below |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks: scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, and insertion delay, skew and clock slew at SS, TT and FF in both modes; it fails at the end if any of them failed |
