@@ -124,6 +124,24 @@ proc input_loads {net} {
   return $loads
 }
 
+# Pins as {x y iterm} members, for the clustering procs
+proc pin_members {iterms} {
+  set members {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend members [list $x $y $iterm]
+  }
+  return $members
+}
+
+# Worse of the rising and falling slew at a pin, over the loaded corners,
+# or "" for a pin that timing does not know
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} { return "" }
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 # One buffer driving the given loads of a net, at their centre. The
 # cells are made in the database directly: this runs after the flow has
 # estimated parasitics, and the resizer's insert_buffer then stops on

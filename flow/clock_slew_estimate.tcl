@@ -6,6 +6,7 @@
 # SLEW_SPEF set to 'estimate' the clock wires take M5's values, as the
 # tree step sets them; otherwise the SPEF given is read.
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] clock_queries.tcl]
 foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
@@ -31,9 +32,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} continue
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set slew [pin_slew $iterm]
+    if {$slew eq ""} continue
     set name [$net getName]
     incr total
     if {![dict exists $worst $name] || $slew > [dict get $worst $name]} { dict set worst $name $slew }
@@ -51,10 +51,8 @@ foreach row [lsort -real -decreasing -index 2 $rows] {
   lassign $row name pins slew
   set net [$block findNet $name]
   set box [$net getTermBBox]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
-  }
+  set output [net_driver $net]
+  set driver [expr {$output eq "NULL" ? "" : [[[$output getInst] getMaster] getName]}]
   puts [format "%-50s over %3d  worst %6.1f ps  pins %3d  %-22s %.0f x %.0f um" $name $pins $slew \
     [llength [$net getITerms]] $driver [expr {([$box xMax] - [$box xMin]) / 1000.0}] \
     [expr {([$box yMax] - [$box yMin]) / 1000.0}]]

@@ -125,12 +125,7 @@ foreach gate $gates {
   # A large or spread group gets one level of leaf buffers over compact
   # clusters. Gates driving 14 to 40 flip-flops spread over up to 60 um
   # reached 116 ps of clock slew at TT in run r09, against 60.
-  set members {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] ok x y
-    lappend members [list $x $y $iterm]
-  }
-  set clusters [leaf_clusters $members $leaf_size $leaf_span]
+  set clusters [leaf_clusters [pin_members $sinks] $leaf_size $leaf_span]
   if {[llength $sinks] > $small_group && [llength $clusters] > 1} {
     foreach cluster $clusters {
       buffer_loads [lmap member $cluster {lindex $member 2}] $leaf_buffer core_leaf_
@@ -139,12 +134,7 @@ foreach gate $gates {
     # More than four leaves get trunk buffers over clusters of leaves, so
     # that the gate drives a few pins
     if {[llength $clusters] > 4} {
-      set leaf_members {}
-      foreach iterm [input_loads $gated_net] {
-        lassign [$iterm getAvgXY] ok x y
-        lappend leaf_members [list $x $y $iterm]
-      }
-      foreach part [leaf_clusters $leaf_members 6 [expr {2 * $leaf_span}]] {
+      foreach part [leaf_clusters [pin_members [input_loads $gated_net]] 6 [expr {2 * $leaf_span}]] {
         buffer_loads [lmap member $part {lindex $member 2}] $trunk_buffer core_trunk_
         incr trunks
       }
@@ -233,9 +223,8 @@ for {set round 0} {$round < 2} {incr round} {
     if {$index < 0 || $index == [llength $buffer_sizes] - 1} continue
     set worst 0.0
     foreach iterm [input_loads $net] {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} continue
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set slew [pin_slew $iterm]
+      if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
     }
     if {$worst > 72.0} {
       $driver swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index + 1}]]]

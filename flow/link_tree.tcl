@@ -117,12 +117,10 @@ proc split_at_gaps {members axis gap} {
   return $clusters
 }
 
-set members {}
-foreach iterm [input_loads $link_net] {
+set members [pin_members [lmap iterm [input_loads $link_net] {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-  lassign [$iterm getAvgXY] ok x y
-  lappend members [list $x $y $iterm]
-}
+  set iterm
+}]]
 
 # Each line-store write clock, taken off the tree by pre_cts.tcl, gets a
 # leaf buffer of its own beside the pin. A 25 fF macro pin on a shared
@@ -157,11 +155,7 @@ foreach column [split_at_gaps $members 0 $leaf_gap] {
 # wire reaches across another pair's slice. The channel centres come
 # from the write clock pins, which face each other across the channel.
 lassign [$link_mux getLocation] mux_x mux_y
-set pins {}
-foreach iterm $write_pins {
-  lassign [$iterm getAvgXY] ok x y
-  lappend pins [list $x $y $iterm]
-}
+set pins [pin_members $write_pins]
 set centres {}
 foreach pair [split_at_gaps $pins 0 $pair_gap] {
   lappend centres [mean [lmap pin $pair {lindex $pin 0}]]
