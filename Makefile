@@ -48,14 +48,19 @@ cts:
 	$(ORFS_LATE) do-cts
 
 # Global routing is a target of its own, so that congestion and timing
-# are judged before detailed routing starts
+# are judged before detailed routing starts. Its database is then
+# rebuilt from DEF (flow/order_write.tcl, flow/order_read.tcl), so that
+# the router sees nets in the same order in every run.
 grt:
 	$(ORFS_LATE) do-5_1_grt
+	mv $(BUILD)/results/5_1_grt.odb $(BUILD)/results/5_1_1_grt_flow.odb
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/order_write.tcl RUN_LOG_NAME_STEM=5_1_2_order_write
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/order_read.tcl RUN_LOG_NAME_STEM=5_1_3_order_read
 
-# Detailed routing runs on at most 8 threads unless told otherwise. It
-# held 21.4 GB at 8 threads and 22.6 GB at 12 on this block (runs r17
-# and the r17 routing trial).
-ROUTE_CORES ?= $(shell echo $$(( $(NUM_CORES) < 8 ? $(NUM_CORES) : 8 )))
+# Detailed routing runs on 12 threads, the count at which the released
+# route was made and repeated. It held 23.1 GB at 12 threads (run r21)
+# and 21.4 GB at 8 (run r17).
+ROUTE_CORES ?= 12
 
 route:
 	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -63,7 +68,8 @@ route:
 	$(MAKE) setup-eco
 
 # Setup margin on the routed database by threshold swaps alone, which
-# leave the routing as it is. The router's database stays as
+# leave the routing as it is. The routed database (the router's, or the
+# routing ECO's) stays as
 # 5_5_routed.odb, so that the stage can run again on its own.
 ECO_SETUP_MARGIN ?= 15
 
@@ -74,8 +80,9 @@ setup-eco:
 	cp $(BUILD)/results/5_6_setup_eco.odb $(BUILD)/results/5_route.odb
 
 # Nets that the router left in violations are routed again on its
-# database (5_4_routed.odb), and the result becomes 5_route.odb for the
-# final stage. The router rereads the whole block, at about the memory
+# database (kept as 5_4_routed.odb). The result replaces 5_5_routed.odb,
+# and the setup ECO then runs on it, so that the setup swaps keep the
+# rerouted nets. The router rereads the whole block, at about the memory
 # of its first pass. It can stop on a pin of an untouched net that has
 # no access point (DRT-1231); that net is then rerouted too, in a new
 # attempt. On run r11 the second attempt, which rerouted a scan-enable
@@ -84,12 +91,13 @@ setup-eco:
 ECO_PINS := $(BUILD)/results/5_4_eco_pins.txt
 
 eco:
-	test -f $(BUILD)/results/5_4_routed.odb || cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_4_routed.odb
+	test -f $(BUILD)/results/5_4_routed.odb || cp $(BUILD)/results/5_5_routed.odb $(BUILD)/results/5_4_routed.odb
 	rm -f $(ECO_PINS)
 	for attempt in 1 2 3 4; do \
 	  if $(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) ECO_PINS=$(ECO_PINS) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
-	    cp $(BUILD)/results/5_5_eco.odb $(BUILD)/results/5_route.odb; exit 0; \
+	    cp $(BUILD)/results/5_5_eco.odb $(BUILD)/results/5_5_routed.odb; \
+	    $(MAKE) setup-eco; exit $$?; \
 	  fi; \
 	  grep -o 'DRT-1231\] Pin [^ ]*' $(BUILD)/logs/5_4_eco.log | cut -d' ' -f3 >> $(ECO_PINS) || exit 1; \
 	done; \

@@ -85,7 +85,7 @@ while {$swapped < $max_swaps} {
     set after [hold_slack $inst]
     if {$after < $hold_margin && $after < $before} {
       replace_cell $inst [$master getName]
-      puts $report [format "%-60s %-26s %-26s %9.1f %9.1f  kept %s" $name [$master getName] $twin $before $after [$master getName]]
+      puts $report [format "%-60s %-26s %-26s %9.1f %9.1f  undone" $name [$master getName] $twin $before $after]
       continue
     }
     puts $report [format "%-60s %-26s %-26s %9.1f %9.1f" $name [$master getName] $twin $before $after]
@@ -95,9 +95,11 @@ while {$swapped < $max_swaps} {
 close $report
 puts "ECO: $swapped cells swapped to SLVT, report in 5_6_setup_eco.rpt"
 
-# The parasitics are read again for the report after the swaps. In the
-# first trial, with extraction in this session, the session read -5.4 ns
-# after the swaps and +15.4 ps with the parasitics read again.
+# The parasitics are read again before the report, because that resets
+# the worst-slack figure. After replace_cell, report_worst_slack -max
+# read -5487.8 ps on run r21's database, while report_checks and the pin
+# slacks that the loop above reads agreed with a session that made the
+# swap before timing (+3.5 ps, and 23.8 ps of hold at the swapped flop).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

@@ -265,6 +265,7 @@ proc scan_reorder::all {} {
     dict lappend domains $domain [list $index [lindex [centre $flops] 1]]
   }
 
+  set report {}
   set before {}
   set after {}
   set length_before {}
@@ -309,6 +310,8 @@ proc scan_reorder::all {} {
       $tail connect $previous
       puts [format "Scan chain %2d (%s): %d flops, %s to %s" $index $domain [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
+      lappend report [list $index [format "%-3d %-5s %5d  %s  %s" $index $domain [llength $order] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]]
     }
     # A freed net can go with the buffer chain of another, so each is
     # looked up again by name
@@ -318,6 +321,11 @@ proc scan_reorder::all {} {
     lappend after [crossings $new]
     lappend length_after [length $new]
   }
+  # The stitching step's report is replaced by the final chains
+  set file [open [file join $::env(REPORTS_DIR) scan_chains.rpt] w]
+  puts $file [join [lmap entry [lsort -integer -index 0 $report] {lindex $entry 1}] \n]
+  close $file
+
   puts "Scan links between two leaves: [tcl::mathop::+ {*}$before] before reordering, [tcl::mathop::+ {*}$after] after"
   puts [format "Scan links: %.0f um before reordering, %.0f um after" \
     [tcl::mathop::+ {*}$length_before] [tcl::mathop::+ {*}$length_after]]

@@ -70,8 +70,11 @@ mark_generated $views/sanok_rcu_$corner.lib "/*" "*/"
 # Netlist and abstract, written once
 # ----------------------------------------------------------------------
 
+# The abstract obstructs each layer that the block uses over the whole
+# layout, so that it does not follow the routing from run to run. Signal
+# pins and the M9 supply pins stay exact.
 if {$corner eq "TT"} {
   write_verilog -remove_cells [find_physical_only_masters] $views/sanok_rcu.v
-  write_abstract_lef $views/sanok_rcu.lef
+  write_abstract_lef -bloat_occupied_layers $views/sanok_rcu.lef
   mark_generated $views/sanok_rcu.lef "#" ""
 }
