@@ -30,7 +30,7 @@ VIEWS       := $(CURDIR)/build/views
 PYTHON      ?= python3
 CHECK_ODB   := $(BUILD)/results/6_final.odb
 
-.PHONY: model synth floorplan place cts grt route setup-eco eco final views clock-slew signoff signoff-checks clean
+.PHONY: model synth floorplan place cts grt route setup-eco eco final eco-tree views clock-slew signoff signoff-checks clean
 
 model:
 	$(MAKE) -C model
@@ -105,6 +105,24 @@ eco:
 
 final:
 	$(ORFS_LATE) do-finish do-gds
+
+# ----------------------------------------------------------------------
+# Release 1.1 change
+# ----------------------------------------------------------------------
+
+# The patches in eco/ applied to a copy of the tracked files, which gives
+# the patched RTL, testbench, models and documents. The released tree
+# stays as it is.
+ECO_TREE    := $(CURDIR)/build/eco/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git ls-files -z | tar -c --null -T - | tar -x -C $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_TREE) -p1 --forward --quiet < $$patch || exit 1; \
+	done
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -248,3 +248,237 @@ who had no part in the change, and the following table keeps the result.
      - Counted as L + 888.9 ps, 9,125 ps to the response register at
        L = 125 ps, within 10,222 ps (specification, section 10.1).
      - ``+test=workload`` (8,023 ps measured)
+
+Release 1.1 change
+==================
+
+Release 1.1 adds the ``CONTROL`` register, whose bit ``JOIN_OFF`` turns
+joins off, as an ECO on the released database (specification, sections
+3.3 and 3.10, interface specification, sections 2.3 and 6.3). The plan
+of the change was read by one reader with the requirements and the
+released project, and its findings (C1 to C5) were fixed in the plan.
+The changed specification was then read by one reader who got only the
+requirements and the changed specification, and its findings (D1 to
+D11) were fixed in the text. The following table keeps both.
+
+No row of this table is covered yet. The bench runs for ``JOIN_OFF``
+(the bit set from reset, set and cleared in mid-traffic, and cleared
+while a request waits in stage P with a candidate that would hit) and
+the pipeline model's free ``JOIN_OFF`` input are still being written,
+and the ECO stage and its sign-off run do not exist yet. The last column
+names what is to cover each row, and "needs" marks a check that nothing
+planned so far provides.
+
+.. list-table:: Findings on the release 1.1 change
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - With the bit gating the live bits, a request that waits in P on a
+       full queue keeps "bank-1 live" in its held copy. The bit is
+       cleared, and the request leaves uncoalesced where rule 2.3 gives
+       an allocation in bank 1, so later requests for the line send more
+       reads.
+     - serious
+     - The bit gates only the decision terms, and the held copy is loaded
+       from the candidates before the bit (specification, sections 3.3
+       and 3.4).
+     - not yet covered: the bench run that clears the bit while a request
+       waits in P with a candidate that would hit, and the pipeline model
+       with the bit as a free input
+   * - C2
+     - The release testbench reads address 0x03 expecting an error reply
+       and writes random data to it. With the register there, that
+       testbench fails on the ECO netlist, and a seed that writes a 1
+       then finds no joins.
+     - serious
+     - ``CONTROL`` is at 0x04, which the release testbench never uses.
+       The ECO's sign-off configuration is to take the patched copy's
+       design description, so that its ``rtl`` check compares with the
+       patched RTL (interface specification, section 6.3).
+     - not yet covered: the release testbench on the ECO netlist, and
+       the ``rtl`` and ``equiv`` checks of the ECO's sign-off
+   * - C3
+     - The write crosses from the ring and takes effect some core edges
+       later, so a check that the reads equal the requests decided with
+       the bit set fails in mid-traffic runs.
+     - moderate
+     - Reads and counters are checked against the reference model's
+       decisions, and the switch around a write is free within stated
+       bounds (interface specification, sections 6.3 and 7).
+     - not yet covered: the bench runs that set and clear the bit in
+       mid-traffic
+   * - C4
+     - The flip-flop joins the clock, reset and scan-enable nets.
+       Rerouting a whole scan-enable net on the routed database reached
+       16,168 violations and was abandoned (run r13), and rerouting with
+       kept guides moved slack by several ps, more than the released FF
+       hold margin of 6.6 ps.
+     - moderate
+     - The ECO stage is to route only the new branches, to be tried
+       first on the released database, and to repair every path that
+       misses a margin at any corner after extraction, by insertion and
+       threshold swaps only.
+     - not yet covered: the ECO run's router log and its sign-off run
+   * - C5
+     - Left off a chain, the flip-flop fails the floorplan and scan
+       check. On the nearest chain it can make a chain of 689 and a new
+       shift length, its neighbour can be a synchroniser pair, and the
+       scan and reset scripts read the release database by default.
+     - moderate
+     - The flip-flop becomes the first of the one core chain that holds
+       687, away from synchroniser pairs, so every core chain holds 688,
+       and every project script is to run with the ECO database as its
+       argument (integration notes, section 8).
+     - not yet covered: the scan shift simulation and the floorplan and
+       scan check on the ECO database
+   * - D1
+     - A write of ``CONTROL`` that arrives during a ``STATUS`` read is
+       refused with an error reply and changes nothing, yet the text said
+       that every request decided after the reply sees the new value. A
+       ring reset can lose the reply of a performed write, and a core
+       reset just after the write clears the bit behind a reply without
+       error.
+     - moderate
+     - The window applies only to a write answered without error. The
+       text gives the outcome of a refused write, a write interrupted by a
+       core reset, a write whose reply is lost, and a core reset after
+       any write, and the ring master waits for a reply without error
+       (interface specification, section 6.3, integration notes, section
+       7).
+     - not yet covered: needs a ring run that writes ``CONTROL`` during a
+       ``STATUS`` read, during a core reset and around a ring reset, then
+       reads it back and checks a same-line pair
+   * - D2
+     - The outcome near a write was tied to the decision cycle, which no
+       port shows. A miss held by a full transmit FIFO can release a
+       same-line request around the reply, and each request in the
+       window could take either value, so a block that switched twice
+       would pass.
+     - moderate
+     - Restated in port terms: one switch in decision order, the old
+       value for a request whose response or read left before the write
+       request, the new value for one taken after the reply or held by
+       its requester's ``ORDER_DEPTH`` limit past it, the rest free
+       (interface specification, section 6.3).
+     - not yet covered: the mid-traffic runs will follow the block's
+       outcome, and a check of the single switch and of the bounds is
+       still needed
+   * - D3
+     - A write of 1 to 0x05 had no stated reply or effect, so a decode of
+       ``CONTROL`` on address bit 2 alone would pass while such writes
+       turned joins off.
+     - moderate
+     - Reads and writes of unmapped addresses give an error reply with
+       data 0 and change nothing, and every address is decoded on all
+       eight bits, as the RTL does (interface specification, section
+       6.3).
+     - not yet covered on the release 1.1 RTL: ``+test=ring`` writes six
+       unmapped addresses and checks ``SCRATCH`` after them, but neither
+       the write replies nor ``CONTROL``
+   * - D4
+     - The text showed only that the probe loop gains no gate. The gate on
+       the hit from C can lengthen the decision forwarding, the
+       ``JOIN_OFF`` net runs from the west band to the request pipeline,
+       and the flip-flop's D input is a new endpoint of the ring-to-core
+       crossing.
+     - moderate
+     - The rule is stated: the D input is qualified by the request toggle
+       and covered by the crossing bound without a constraint change, and
+       every path through the added gates is checked at the ECO's
+       sign-off (specification, sections 3.3 and 3.10). No slack is
+       stated before that run, and the gating stays where the RTL puts
+       it, since the ECO repairs any path that misses.
+     - not yet covered: the ECO's sign-off timing at every corner in both
+       modes, and its ``crossings`` check
+   * - D5
+     - With the bit set, two requests of one requester for one line gave
+       one read by one outcome row and two by the ``JOIN_OFF`` row, and
+       the numbered decision rules did not mention the bit.
+     - minor
+     - The bit is the first decision rule, the first rule that applies
+       decides, and the rows that assume joins are marked ``JOIN_OFF`` 0
+       (interface specification, sections 2.3 and 7).
+     - not yet covered: the run with the bit set from reset checks reads
+       and counters against the model, and no run repeats every outcome
+       row with the bit set
+   * - D6
+     - With the bit set and distinct lines back to back, the text gave no
+       rate, left open whether misses can leave P in consecutive cycles,
+       said that the transmit FIFO fills only without credits, and stated
+       the full request rate without the bit.
+     - minor
+     - Rates hold with ``JOIN_OFF`` 0. With the bit set the rate is
+       bounded by free slots and credits, misses leave in consecutive
+       cycles until the FIFO fills, and over a long window the return
+       rate limits it. No rate is measured (specification, sections 3.5
+       and 10.2, interface specification, sections 2.4 and 3.2).
+     - not yet covered: no run measures a rate with the bit set, since
+       none is specified
+   * - D7
+     - The clock-gating rule gated every register with an enable, while
+       the ``JOIN_OFF`` flip-flop has a write enable and no gate, and its
+       reset must act through its D input.
+     - minor
+     - The flip-flop is the one exception, with its write enable and the
+       core reset in its D input, because a gate would need a new branch
+       of the routed clock tree (specification, section 6.3).
+     - not yet covered: needs a read of ``CONTROL`` in the first access
+       after a core reset, and the flip-flop itself checked in the
+       four-state reset simulation
+   * - D8
+     - The stitch was given as the west end of a chain whose two ends are
+       both at the west edge, without its place relative to ``scan_in``
+       or the chain's inversions.
+     - minor
+     - The flip-flop becomes the first of the core chain that holds 687
+       in the release 1.0 netlist, at the end nearest its ``scan_in``,
+       and the shift simulation takes the inversions from the ECO netlist
+       (integration notes, section 8). The chain's bit is not named,
+       because the released documents do not record which core chain
+       holds 687.
+     - not yet covered: the scan shift simulation of the ECO netlist,
+       688 cycles on every core chain
+   * - D9
+     - A request decided with the bit set in the cycle before the core
+       sees the link down is committed while the link is down. No read
+       leaves and it gets ``rsp_error``, while the text said that its
+       read is sent and counted in ``UNCOALESCED``.
+     - minor
+     - Counters count at the commit, and such a request is counted in
+       ``REQUESTS`` only. Its read is sent only if the link is up at the
+       commit (interface specification, sections 2.3 and 5.1,
+       specification, section 3.5).
+     - not yet covered: needs a link reset in each core cycle around a
+       request decided with the bit set, checking ``rsp_error``, the
+       reads and the four decision counters
+   * - D10
+     - The integration notes gave the release 1.1 chain lengths as facts
+       of the delivered netlist, while the committed views and the
+       sign-off are those of release 1.0.
+     - minor
+     - The lengths are given as the release 1.1 database's, the notes'
+       views and figures as release 1.0's, and release 1.1's figures come
+       from its own sign-off run, which has not been made (integration
+       notes, sections 8 and 13).
+     - not yet covered: the sign-off run of the ECO database, with its
+       ``rebuilt`` check of the release 1.1 views
+   * - D11
+     - An allocation decided in the access cycle of the write writes its
+       entry after the bit is set, which "entries written before the bit
+       was set" left out. One text said that such entries stay live until
+       their slots complete, the other added "or fail", and "while
+       ``JOIN_OFF`` is 0" gave no time.
+     - minor
+     - The texts now say entries of requests decided before the bit took
+       effect, complete or fail, and decided while ``JOIN_OFF`` is 0
+       (specification, section 3.3, interface specification, section
+       2.3).
+     - not yet covered: needs an allocation decided in the access cycle
+       of the write, the bit cleared later and a same-line request that
+       must join
