@@ -261,13 +261,40 @@ The changed specification was then read by one reader who got only the
 requirements and the changed specification, and its findings (D1 to
 D11) were fixed in the text. The following table keeps both.
 
-No row of this table is covered yet. The bench runs for ``JOIN_OFF``
-(the bit set from reset, set and cleared in mid-traffic, and cleared
-while a request waits in stage P with a candidate that would hit) and
-the pipeline model's free ``JOIN_OFF`` input are still being written,
-and the ECO stage and its sign-off run do not exist yet. The last column
-names what is to cover each row, and "needs" marks a check that nothing
-planned so far provides.
+The testbench and model parts of the change are applied, with its RTL
+and document parts, to the copy of the tree that ``make eco-tree``
+builds, and every result in the last column comes from that copy. Three
+bench runs were added: ``+test=join_off_reset`` (the bit set from reset,
+the decode of ``CONTROL`` and a core reset), ``+test=join_off_traffic``
+(the bit set and cleared in mid-traffic) and ``+test=join_off_waiting``
+(the bit changed while a request waits in stage P). In their held phases
+the join rules are replayed with every switch point that the window of a
+``CONTROL`` write allows, and only the orders that give the D2D reads,
+the counters and the read that served each request are kept. In flowing
+traffic a request certainly decided with the bit set must have its own
+read, and the counters must stay within what the windows allow. The
+three runs pass on the patched RTL with seeds 11, 12 and 13, and in all
+90 runs of seeds 1 to 30 started directly with Verilator. All three fail
+on the release RTL. The release's twelve runs pass unchanged on the
+patched copy (``signoff run --only design,bench`` passes 14 of 14 design
+and 18 of 18 bench checks, with every rate at 100%). The new runs are in
+no run list yet, because the release bench already lists the command's
+maximum of twelve runs. They are to run as extra bench runs of the ECO's
+sign-off configuration, which does not exist yet, and coverage, mutants
+and gate simulation have not been run with them.
+
+``make model`` passes on the patched copy. The reference model holds
+``CONTROL``, and seven of its 24 unit tests cover ``JOIN_OFF``. The
+pipeline model takes ``JOIN_OFF`` as an input and finds no error in
+255,903 states (160 s). With the held copy loaded from the gated
+candidates (``HELD_COPY_UNGATED`` false) it fails after 25,064 states
+(5 s) with "decision differs from the coalescing rule on the bank
+state". To stay under five minutes the model sets the bit only after the
+last link reset and while no uncoalesced read is pending. It therefore
+leaves out a link reset that fails a read made uncoalesced by the bit,
+and two such reads pending at once. The ECO stage and its sign-off run
+do not exist yet. The last column names what covers each row or is to
+cover it, and "needs" marks a check that nothing so far provides.
 
 .. list-table:: Findings on the release 1.1 change
    :header-rows: 1
@@ -288,9 +315,13 @@ planned so far provides.
      - The bit gates only the decision terms, and the held copy is loaded
        from the candidates before the bit (specification, sections 3.3
        and 3.4).
-     - not yet covered: the bench run that clears the bit while a request
-       waits in P with a candidate that would hit, and the pipeline model
-       with the bit as a free input
+     - ``+test=join_off_waiting`` (the bit cleared while a request with
+       its bank-0 candidate live waits on a full order queue or for a
+       credit, so it must allocate in bank 1), pipeline model, reference
+       model tests. A held copy that stores the gated values fails the
+       run ("12 D2D reads, the decisions give 11"), and the pipeline
+       model with ``HELD_COPY_UNGATED`` false fails as the introduction
+       states.
    * - C2
      - The release testbench reads address 0x03 expecting an error reply
        and writes random data to it. With the register there, that
@@ -301,8 +332,11 @@ planned so far provides.
        The ECO's sign-off configuration is to take the patched copy's
        design description, so that its ``rtl`` check compares with the
        patched RTL (interface specification, section 6.3).
-     - not yet covered: the release testbench on the ECO netlist, and
-       the ``rtl`` and ``equiv`` checks of the ECO's sign-off
+     - Covered on the patched RTL only. The release's twelve runs pass
+       unchanged, and ``+test=join_off_reset`` writes all ones to 0x03
+       and checks the error reply and that ``CONTROL`` stays 0. Not yet
+       covered on the ECO netlist, and the ``rtl`` and ``equiv`` checks
+       of the ECO's sign-off do not exist yet.
    * - C3
      - The write crosses from the ring and takes effect some core edges
        later, so a check that the reads equal the requests decided with
@@ -311,8 +345,9 @@ planned so far provides.
      - Reads and counters are checked against the reference model's
        decisions, and the switch around a write is free within stated
        bounds (interface specification, sections 6.3 and 7).
-     - not yet covered: the bench runs that set and clear the bit in
-       mid-traffic
+     - ``+test=join_off_traffic`` (three full-rate streams with returns
+       held, checked against the decisions replayed over each write's
+       window, then six writes in flowing traffic)
    * - C4
      - The flip-flop joins the clock, reset and scan-enable nets.
        Rerouting a whole scan-enable net on the routed database reached
@@ -324,7 +359,8 @@ planned so far provides.
        first on the released database, and to repair every path that
        misses a margin at any corner after extraction, by insertion and
        threshold swaps only.
-     - not yet covered: the ECO run's router log and its sign-off run
+     - not yet covered: the ECO run's router log and its sign-off run,
+       neither of which exists yet
    * - C5
      - Left off a chain, the flip-flop fails the floorplan and scan
        check. On the nearest chain it can make a chain of 689 and a new
@@ -353,7 +389,9 @@ planned so far provides.
        7).
      - not yet covered: needs a ring run that writes ``CONTROL`` during a
        ``STATUS`` read, during a core reset and around a ring reset, then
-       reads it back and checks a same-line pair
+       reads it back and checks a same-line pair. ``+test=join_off_reset``
+       checks only a core reset well after a write answered without
+       error (``CONTROL`` reads 0 and joins follow the rule again).
    * - D2
      - The outcome near a write was tied to the decision cycle, which no
        port shows. A miss held by a full transmit FIFO can release a
@@ -366,9 +404,15 @@ planned so far provides.
        request, the new value for one taken after the reply or held by
        its requester's ``ORDER_DEPTH`` limit past it, the rest free
        (interface specification, section 6.3).
-     - not yet covered: the mid-traffic runs will follow the block's
-       outcome, and a check of the single switch and of the bounds is
-       still needed
+     - Partly, by ``+test=join_off_traffic``. In its three held streams
+       each write is tried at every request that its window allows, and
+       exactly one placement matches the D2D reads, counters and served
+       lines each time. Its flowing-traffic part checks only the requests
+       certainly decided with the bit set and the range of
+       ``UNCOALESCED``. The window comes from the bench's own timing of
+       the ring accesses and requests, not from the stated bounds, so
+       a check of those bounds and of the single switch in flowing
+       traffic is still needed.
    * - D3
      - A write of 1 to 0x05 had no stated reply or effect, so a decode of
        ``CONTROL`` on address bit 2 alone would pass while such writes
@@ -378,9 +422,10 @@ planned so far provides.
        data 0 and change nothing, and every address is decoded on all
        eight bits, as the RTL does (interface specification, section
        6.3).
-     - not yet covered on the release 1.1 RTL: ``+test=ring`` writes six
-       unmapped addresses and checks ``SCRATCH`` after them, but neither
-       the write replies nor ``CONTROL``
+     - ``+test=join_off_reset`` (writes of all ones to 0x03, 0x05, 0x0C
+       and 0x84 get error replies and leave ``CONTROL`` at 0, and a read
+       of 0x03 gets an error reply with data 0), ``+test=ring`` (six
+       unmapped addresses written, ``SCRATCH`` checked after them)
    * - D4
      - The text showed only that the probe loop gains no gate. The gate on
        the hit from C can lengthen the decision forwarding, the
@@ -404,9 +449,11 @@ planned so far provides.
      - The bit is the first decision rule, the first rule that applies
        decides, and the rows that assume joins are marked ``JOIN_OFF`` 0
        (interface specification, sections 2.3 and 7).
-     - not yet covered: the run with the bit set from reset checks reads
-       and counters against the model, and no run repeats every outcome
-       row with the bit set
+     - ``+test=join_off_reset`` (90 requests on 12 lines, with repeats by
+       one requester, give 90 D2D reads, one for each request, and 90 in
+       both ``REQUESTS`` and ``UNCOALESCED``, then traffic with repeated
+       lines), reference model tests. No run repeats every outcome row
+       with the bit set.
    * - D6
      - With the bit set and distinct lines back to back, the text gave no
        rate, left open whether misses can leave P in consecutive cycles,
@@ -419,7 +466,9 @@ planned so far provides.
        rate limits it. No rate is measured (specification, sections 3.5
        and 10.2, interface specification, sections 2.4 and 3.2).
      - not yet covered: no run measures a rate with the bit set, since
-       none is specified
+       none is specified. ``+test=join_off_waiting`` checks only that,
+       with the bit set and no new credits, misses stop being decided
+       once the transmit FIFO is full.
    * - D7
      - The clock-gating rule gated every register with an enable, while
        the ``JOIN_OFF`` flip-flop has a write enable and no gate, and its
@@ -428,9 +477,10 @@ planned so far provides.
      - The flip-flop is the one exception, with its write enable and the
        core reset in its D input, because a gate would need a new branch
        of the routed clock tree (specification, section 6.3).
-     - not yet covered: needs a read of ``CONTROL`` in the first access
-       after a core reset, and the flip-flop itself checked in the
-       four-state reset simulation
+     - ``+test=join_off_reset`` for the reset value (``CONTROL`` set to 1
+       before a core reset reads 0 in the first access after it). Not yet
+       covered: needs the flip-flop itself checked in the four-state
+       reset simulation.
    * - D8
      - The stitch was given as the west end of a chain whose two ends are
        both at the west edge, without its place relative to ``scan_in``
@@ -456,7 +506,8 @@ planned so far provides.
        specification, section 3.5).
      - not yet covered: needs a link reset in each core cycle around a
        request decided with the bit set, checking ``rsp_error``, the
-       reads and the four decision counters
+       reads and the four decision counters. The pipeline model sets the
+       bit only after the last link reset, so it does not reach the case.
    * - D10
      - The integration notes gave the release 1.1 chain lengths as facts
        of the delivered netlist, while the committed views and the
@@ -479,6 +530,10 @@ planned so far provides.
        effect, complete or fail, and decided while ``JOIN_OFF`` is 0
        (specification, section 3.3, interface specification, section
        2.3).
-     - not yet covered: needs an allocation decided in the access cycle
-       of the write, the bit cleared later and a same-line request that
-       must join
+     - Partly, by ``+test=join_off_traffic`` and the reference model
+       tests. In the stream that sets the bit and later clears it, with
+       returns held, the replay keeps the entries allocated before the
+       switch live after the clear, and the reads, counters and served
+       lines must match it. Needs an allocation directed into the access cycle of
+       the write, the bit cleared later and a same-line request that must
+       join, and an entry that fails while the bit is set.
