@@ -7,6 +7,7 @@
 # the same DEF, different net numbers, different routes). The database
 # is therefore rebuilt from its DEF before detailed routing, and this
 # session writes what the rebuild needs.
+source [file join [file dirname [info script]] block_attributes.tcl]
 read_db $::env(RESULTS_DIR)/5_1_1_grt_flow.odb
 set block [ord::get_db_block]
 
@@ -44,6 +45,19 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   write_properties $restore $net "\[\$block findNet [list [$net getName]]\]"
 }
+puts $restore "\$block setMinRoutingLayer [$block getMinRoutingLayer]"
+puts $restore "\$block setMaxRoutingLayer [$block getMaxRoutingLayer]"
+puts $restore "\$block setMinLayerForClock [$block getMinLayerForClock]"
+puts $restore "\$block setMaxLayerForClock [$block getMaxLayerForClock]"
+
+# DEF reads LOCKED back as FIRM
+set locked [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  $inst getName
+}]
+puts $restore [list set locked $locked]
+puts $restore {foreach name $locked { [$block findInst $name] setPlacementStatus LOCKED }}
+
 foreach rule [$block getGlobalConnects] {
   set net [$rule getNet]
   set supply [expr {[$net getSigType] eq "GROUND" ? "-ground" : "-power"}]
@@ -51,3 +65,8 @@ foreach rule [$block getGlobalConnects] {
     -inst_pattern [$rule getInstPattern] -pin_pattern [$rule getPinPattern] $supply]
 }
 close $restore
+
+# Settings that the rebuilt block must show again
+set expected [open $::env(RESULTS_DIR)/5_1_grt_attributes.txt w]
+puts $expected [join [block_attributes $block] \n]
+close $expected
