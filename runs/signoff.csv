@@ -10,11 +10,11 @@ sanok_rcu,die_area_um2,20340.9
 sanok_rcu,die_aspect,1.48822
 sanok_rcu,excepted_endpoints,1717
 sanok_rcu,exceptions,23
-sanok_rcu,hold_slack_ns,0.00663
+sanok_rcu,hold_slack_ns,0.008112
 sanok_rcu,max_delays_ns,14.8889
 sanok_rcu,period_ns,0.888889
-sanok_rcu,power_mw,98.05
-sanok_rcu,setup_slack_ns,0.01502
+sanok_rcu,power_mw,98.0545
+sanok_rcu,setup_slack_ns,0.017361
 sanok_rcu,synth_cells,54341
 sanok_rcu,timed_endpoints,44958
-sanok_rcu,wire_length_um,429248
+sanok_rcu,wire_length_um,429305
