@@ -13,7 +13,7 @@ the top module ``sanok_rcu``. Its sign-off target is ASAP7 at 1.125 GHz.
 
 The block's core outline is a 3:2 rectangle with its long edges north and
 south, derived from the synthesised cells (specification, section 7.1).
-In run r21 the core is 171.83 by 114.75 um and the die, which adds
+In run r23 the core is 171.83 by 114.75 um and the die, which adds
 1.08 um on each side for pin access, is 173.99 by 116.91 um. The south
 edge faces the D2D adapter, the north edge faces the requesters, and the
 west edge takes the register ring, the resets and the test ports. The
@@ -21,7 +21,7 @@ east edge has no pins.
 
 What is seen at the ports is given in the interface specification. These
 notes give what the chip must provide and what it receives. The measured
-figures in them come from the final database of run r21, the latest
+figures in them come from the final database of run r23, the latest
 full ``make signoff`` from a clean checkout. Section 13 gives what
 remains open.
 
@@ -84,34 +84,37 @@ pin, so the link tree's insertion is inside the block's budget and the
 chip must not compensate it. The other budgets count from the mean clock
 arrival at the block's registers.
 
-The trees measured in run r21 are given in the following table. Insertion
+The trees measured in run r23 are given in the following table. Insertion
 is the latest arrival at a register or macro clock pin, from the clock
 port, in the late analysis with the 5% derate and the final parasitics.
-Skew is the spread of those arrivals. The mean arrival is the one that
-the port budgets count from. In shift mode ``scan_clk`` drives every tree
-through its multiplexer, and each tree's skew is the same as in
-functional mode.
+Skew is the spread of those arrivals. The mean arrival is the sign-off
+command's mean clock arrival at the registers, from which the port
+budgets count. In shift mode ``scan_clk`` drives every tree through its
+multiplexer, and each tree's skew is the same as in functional mode.
 
 ===============  ===========  =============  =============  =============
 Tree             Figure       SS (ps)        TT (ps)        FF (ps)
 ===============  ===========  =============  =============  =============
-``clk_core``     insertion    331.1          257.3          218.4
-                 skew         67.7           52.9           47.2
-                 mean         274.4          213.8          182.2
-``clk_d2d``      insertion    147.5          115.6          99.6
-                 skew         31.1           25.0           22.3
-                 mean         125.4          98.0           84.0
+``clk_core``     insertion    330.7          257.0          218.3
+                 skew         67.5           52.9           47.2
+                 mean         274.3          213.7          182.1
+``clk_d2d``      insertion    147.6          115.7          99.7
+                 skew         31.3           25.1           22.4
+                 mean         125.9          98.4           84.5
 ``clk_ring``     insertion    157.8          116.2          95.0
-                 skew         10.1           3.7            3.6
-``scan_clk``     insertion    422.6 (core)   326.7 (core)   277.3 (core)
+                 skew         10.1           3.7            3.4
+``scan_clk``     insertion    421.5 (core)   325.7 (core)   276.6 (core)
 ===============  ===========  =============  =============  =============
 
 The twelve macro clock pins on the core tree (both clocks of each hash
-bank and the read clocks of the line store) arrive at most 28.4 ps before
-the mean register arrival at SS. The eight line-store write clocks on the
-link tree arrive no later than the receive flip-flops. The latest write
-clock and the earliest of the 265 receive flip-flops are at 127.2 and
-134.3 ps at SS, 101.3 and 103.7 ps at TT, and both at 88.1 ps at FF.
+bank and the read clocks of the line store) arrive at most 28.5 ps before
+the mean register arrival of the project's clock-tree script at SS. That
+mean is the late arrival averaged over the tree's register clock pins,
+296.6 ps at SS, and not the sign-off command's mean in the table. The
+eight line-store write clocks on the link tree arrive no later than the
+receive flip-flops. The latest write clock and the earliest of the 265
+receive flip-flops are at 127.9 and 134.8 ps at SS, 102.0 and 104.3 ps
+at TT, and 88.5 and 88.7 ps at FF.
 The insertion and skew figures come from the project's clock-tree script
 and the mean arrivals from the sign-off command's timing and the
 port-timing script (section 12).
@@ -220,7 +223,7 @@ the interface specification, section 6.
 ======
 
 The design is full scan with 16 chains, each inside one clock domain, as
-the following table gives. The lengths are those of run r21's final
+the following table gives. The lengths are those of run r23's final
 netlist, whose core domain has 9,631 flip-flops.
 
 ============================  ========  ================  =========================================
@@ -251,15 +254,15 @@ In shift mode every port is constrained at 0 to 3 ns against ``scan_clk``
 with 300 ps of setup and 10 ps of hold uncertainty. Inside the block each
 shift path runs from one flip-flop of a chain to the next, in the same
 domain, so the trees' different insertion delays meet on no shift path.
-The following table gives run r21's shift-mode slack at each corner, as
+The following table gives run r23's shift-mode slack at each corner, as
 the sign-off command reports it.
 
 ===========  ==============  ==============  ================================
 Corner       Setup (ps)      Hold (ps)       Output hold (ps)
 ===========  ==============  ==============  ================================
-SS           +2,882          +22.0           +82.8, on ``d2d_tx_addr[20]``
-TT           +2,910          +18.3           +41.7, on the same output
-FF           +2,922          +6.6            +17.3, on the same output
+SS           +2,882          +21.7           +82.6, on ``d2d_tx_addr[21]``
+TT           +2,910          +18.0           +41.7, on the same output
+FF           +2,922          +8.1            +17.8, on the same output
 ===========  ==============  ==============  ================================
 
 The transmit outputs come closest to the 0 ns minimum output delay of
@@ -344,7 +347,7 @@ link insertion from a receive pin to its flip-flop, and 320 ps less the
 link insertion from a transmit flip-flop to its pin (specification,
 section 9.1).
 
-The worst functional-mode slack of each port group in run r21 is given in
+The worst functional-mode slack of each port group in run r23 is given in
 the following table, setup and then hold, in ps. It was read from the
 timing sessions of the sign-off command, which list the worst slack at
 every endpoint together with the start of its path. An output's figure is
@@ -354,23 +357,23 @@ committed check. On run r15, a separate OpenROAD session for each
 corner, which read the timer's slack at every port, found the same worst
 port in each group. Its D2D figures were equal and the others within
 8 ps, because its reading of the SDC chose another reference register
-near the mean arrival. That session was not repeated on run r21.
+near the mean arrival. That session was not repeated on run r23.
 
 ==================  ==================  ==================  ==================  ===========================================
 Ports               SS                  TT                  FF                  Worst port at SS, setup / hold
 ==================  ==================  ==================  ==================  ===========================================
-request inputs      +106.6 / +65.2      +219.1 / +37.4      +277.8 / +20.0      ``req_valid`` / ``req_tag[3]``
-``req_ready``       +344.0 / +128.2     +388.9 / +93.5      +413.0 / +73.2      ``req_ready``
-response            +209.2 / +102.4     +303.8 / +69.3      +360.0 / +48.7      ``rsp_error`` / ``rsp_tag[2]``
-D2D receive         +155.6 / +77.7      +229.7 / +53.0      +268.6 / +39.5      ``d2d_rx_data[144]`` / ``d2d_rx_data[66]``
-D2D transmit        +33.7 / +89.6       +111.7 / +63.1      +152.7 / +48.3      ``d2d_tx_slot[5]`` / ``d2d_tx_credit``
-ring inputs         +4,233.6 / +54.1    +4,391.7 / +35.1    +4,459.2 / +14.7    ``ring_in_data[47]`` / ``ring_in_data[42]``
-ring outputs        +4,354.4 / +264.5   +4,469.5 / +173.0   +4,535.0 / +123.6   ``ring_out_data[0]`` / ``ring_out_data[32]``
+request inputs      +103.0 / +65.5      +216.8 / +38.1      +275.2 / +19.4      ``req_valid`` / ``req_tag[3]``
+``req_ready``       +344.9 / +127.8     +388.8 / +93.0      +413.4 / +73.9      ``req_ready``
+response            +211.5 / +102.5     +304.7 / +68.9      +361.5 / +49.4      ``rsp_error`` / ``rsp_tag[4]``
+D2D receive         +156.9 / +77.8      +230.4 / +53.1      +269.4 / +39.3      ``d2d_rx_data[150]`` / ``d2d_rx_data[66]``
+D2D transmit        +31.4 / +87.1       +110.8 / +61.4      +151.9 / +46.9      ``d2d_tx_addr[4]`` / ``d2d_tx_credit``
+ring inputs         +4,233.9 / +54.4    +4,391.0 / +33.6    +4,466.8 / +14.8    ``ring_in_data[47]`` / ``ring_in_data[42]``
+ring outputs        +4,354.4 / +264.6   +4,471.0 / +174.6   +4,534.9 / +123.5   ``ring_out_data[0]`` / ``ring_out_data[32]``
 ==================  ==================  ==================  ==================  ===========================================
 
 The ring inputs in the table are ``ring_in_valid`` and ``ring_in_data``.
 The static ``ring_node_id`` inputs, read the same way, have their worst
-hold at SS on ``ring_node_id[1]``, at +52.8 ps.
+hold at SS on ``ring_node_id[2]``, at +52.2 ps.
 
 11 Power
 ========
@@ -393,9 +396,9 @@ testbench's workload run on the final netlist, with 2 mW added for each
 macro (28.6 mA for the ten), and each net is fed at every one of its M9
 pins. The chip's grid must therefore reach each of the 52 straps. The
 drop in the chip's grid up to those pins adds to the block's, so the chip
-must keep its share of the total drop outside the block. In run r21 the
-workload's power was 98.0 mW. The worst drop was 10.25 mV (1.465%) on
-``VDD`` and 10.34 mV (1.477%) on ``VSS``, both at the link tree's trunk
+must keep its share of the total drop outside the block. In run r23 the
+workload's power was 98.1 mW. The worst drop was 10.26 mV (1.466%) on
+``VDD`` and 10.35 mV (1.479%) on ``VSS``, both at the link tree's trunk
 buffers on the bottom row.
 
 12 Hand-off views
@@ -414,8 +417,10 @@ File                         Content and how it is made
                              kit's cell layouts. The kit has no layout of
                              ``fakeregfile_128x64``, so each macro is an empty cell of
                              that name, to be filled by the chip.
-``sanok_rcu.lef``            abstract from ``write_abstract_lef``: 173.988 by 116.91 um,
-                             signal pins, M9 supply pins and obstructions on M1 to M9
+``sanok_rcu.lef``            abstract from ``write_abstract_lef -bloat_occupied_layers``:
+                             173.988 by 116.91 um, the signal pins and the M9 supply pins
+                             as drawn, and each layer that the block uses (M1 to M9 and
+                             the threshold implants) obstructed over the layout
 ``sanok_rcu_SS.lib``         timing model at SS, 0.63 V, 100 C, functional mode, from
                              ``write_timing_model``
 ``sanok_rcu_TT.lib``         the same at TT
@@ -435,7 +440,7 @@ chip times its own drivers. Paths through the macros in them rest on the
 macros' typical-only view and are estimates.
 
 The abstract and the three Liberty views are committed as generated
-files in the ``views`` folder, at present those of run r21, and each
+files in the ``views`` folder, at present those of run r23, and each
 names its generator on its first line. The sign-off configuration lists
 them under ``[[rebuilt]]``, so every sign-off run holds them to the ones
 just built: the abstract must be equal and the Liberty figures within
@@ -455,6 +460,14 @@ netlist                    none of its own. The sign-off command's netlist check
                            its own export of the same database.
 SPEF                       read by the port-timing script. Sign-off extracts afresh.
 =========================  ==============================================================
+
+The abstract obstructs each layer that the block uses over the whole
+layout, from the origin to 172.908 by 116.91 um, which holds every shape
+of the block. No wire of the chip may therefore cross the block on M1
+to M9. The chip reaches the signal pins on the block's edges from
+outside, and the M9 supply straps from above. The abstract depends on
+the outline and the pins only, so it does not change with the routing
+inside.
 
 12.1 Port timing of the Liberty views
 -------------------------------------
@@ -481,7 +494,7 @@ values that already carry the block's 5% derate, so a further late
 derate would count it twice, and the early derate turns them into early
 values. The chip must time the instance in the same way. A request or
 response budget counts from the mean register arrival, so through the
-view it is moved by the mean arrival of section 3 (274.4 ps for
+view it is moved by the mean arrival of section 3 (274.3 ps for
 ``clk_core`` at SS).
 
 The tolerance follows from what a view can hold. A Liberty view has one
@@ -491,29 +504,29 @@ flat analysis times early and late paths apart, with 0.95 against 1.05.
 On a port path the two can therefore differ by up to 10% of the path,
 clock insertion included. The longest port paths, from ``clk_core``
 through the response register to ``rsp_error`` and ``rsp_data``, take up
-to about 600 ps late at SS in run r21, so the view can be up to about
+to about 600 ps late at SS in run r23, so the view can be up to about
 60 ps off there. The tolerance of 35 ps was set above the error measured
 on the views of runs r11 and r15 (31.3 and 27.9 ps) and below that
 bound, so an arc that is wrong by more than the modelling error fails.
-Run r21's views came within 28.2 ps.
+Run r23's views came within 28.2 ps.
 
-The largest differences on run r21's views are given in the following
+The largest differences on run r23's views are given in the following
 table, as the view's slack less the flat slack, in ps. A positive figure
 means that the view shows more slack than the block has.
 
 ================  =======  =======  =======  ===============================
 Ports             SS       TT       FF       Port and check at SS
 ================  =======  =======  =======  ===============================
-request           +25.3    +18.3    +14.4    ``req_addr[17]`` setup
-response          +25.1    +15.3    +10.2    ``rsp_id[2]`` hold
+request           +25.2    +18.2    +14.4    ``req_addr[17]`` setup
+response          +24.9    +15.3    +10.1    ``rsp_tag[0]`` hold
 D2D receive       +21.8    +15.0    +11.3    ``d2d_rx_data[144]`` setup
-D2D transmit      +28.2    +18.5    +13.1    ``d2d_tx_addr[18]`` hold
+D2D transmit      +28.2    +18.5    +13.1    ``d2d_tx_addr[14]`` hold
 ================  =======  =======  =======  ===============================
 
 Every hold check reads 6 to 28 ps more slack through the view than flat,
 and every input setup check 10 to 25 ps more. Output setup agrees within
 8 ps on the request and response ports. On the transmit outputs the view
-is up to 13 ps pessimistic and at most 1.4 ps optimistic. The chip
+is up to 13 ps pessimistic and at most 1.5 ps optimistic. The chip
 should therefore keep 35 ps of hold margin at the block's ports when it
 times them through the views.
 
@@ -529,40 +542,71 @@ failed::
 The same copy, placed in the ``views`` folder, made sign-off's
 ``rebuilt`` check fail on that one entry.
 
+12.2 Rebuilding the views
+-------------------------
+
+The detailed router takes nets in database order, and the tree step
+numbers the nets that it creates in an order that varies from run to
+run, though it makes the same design. Runs r20 and r21 wrote the same
+DEF at the tree and global-route stages and were routed differently, so
+their Liberty views differed by up to about 1 ps and their abstracts in
+their routing obstructions. ``make grt`` therefore rebuilds the
+global-route database from its DEF before detailed routing. Two routes
+of that database, made apart under different loads of the machine, gave
+the same routed database byte for byte (runs r22 and r23, each against a trial
+route), and the stages after routing, run again on the trial route, gave
+run r23's final database byte for byte.
+
+A ``make signoff`` from a clean checkout at the Makefile's thread counts
+(8, and 12 for detailed routing) is therefore expected to rebuild the
+committed views exactly. A second clean run that shows this end to end
+has not been made. Detailed routing at another thread count was not
+tried and may give another route, which moves Liberty figures by about
+1 ps and leaves the abstract as it is, since the abstract depends on the
+outline and the pins only.
+
 13 Known misses
 ===============
 
-Run r21, the release run, has no sign-off miss. In its ``make signoff``
-every check of the sign-off command passed except ``rebuilt``, and its
-timing, clock and electrical checks passed in both modes at every
-corner. The ``rebuilt`` check compared the views just built with the
-committed ones, which were still those of run r19. With run r21's views
-committed, ``signoff run --record`` and then ``signoff run --release`` on
-the same database ended SIGNOFF PASS, and each of the project's own
-scripts in ``make signoff`` passed as well. The block is signed off as
-release 1.0.
+Release 1.0 is run r21's database and views (commit bbd3434), signed
+off with SIGNOFF PASS and every own script passing. The views now in
+the ``views`` folder are run r23's, a ``make signoff`` from a clean
+checkout with the flow that routes the same way in every run (section
+12.2). In run r23 every check of the sign-off command passed in both
+modes at every corner except ``rebuilt``, because the committed views
+were still run r21's, and they have since been replaced by run r23's.
+The project's clock-tree script failed on one pin, as the following
+table gives, so run r23 is not signed off.
 
-The items in the following table pass in run r21 but remain listed,
+==========================  ================================  ==============  ===============================================
+Item                        r23 figure                        Limit           Where
+==========================  ================================  ==============  ===============================================
+clock slew at TT            60.3 ps at 1 of 617 link tree     60 ps           ``link_write_0/A``, the input of a line-store
+                            pins, both modes                                  write-clock leaf, at the end of the 75 um net
+                                                                              from ``link_write_root_0`` (58.5 ps in run r21)
+==========================  ================================  ==============  ===============================================
+
+The items in the following table pass in run r23 but remain listed,
 because each leaves little margin or marks a limit of what was checked.
 
 ==========================  ================================  ==============  ===============================================
-Item                        r21 figure                        Limit           Where
+Item                        r23 figure                        Limit           Where
 ==========================  ================================  ==============  ===============================================
-setup, functional, SS       +15.0 ps                          0 ps            completion FIFO's read pointer
-                                                                              (``rd_gray[0]``) to the slot table's
-                                                                              ``live_clear_index[3]``, on no port path
-clock slew at SS            84.2 ps, 296 of 13,229 core       60 ps, judged   macro clock buffers (``clock_macro_1``) and
+setup, functional, SS       +17.4 ps                          0 ps            completion FIFO's read pointer
+                                                                              (``rd_gray[1]``) to the slot table's
+                                                                              ``live_clear_index[4]``, on no port path
+clock slew at SS            84.2 ps, 348 of 13,229 core       60 ps, judged   macro clock buffers (``clock_macro_1``) and
                             tree pins above 60 ps             at TT only      order-queue clock pins, 55.8 ps worst at TT
 mutants                     29 of 30 caught (96.7%)           85%             survivor 4, the clock of the order-queue
                                                                               entry gate ``g_queue[4].g_entry[4]`` inverted
-hold through the views      up to 28.2 ps more slack than     35 ps           ``d2d_tx_addr[18]`` at SS, and 18.5 ps at TT
+hold through the views      up to 28.2 ps more slack than     35 ps           ``d2d_tx_addr[14]`` at SS, and 18.5 ps at TT
                             flat at SS                                        and 13.5 ps at FF
 ==========================  ================================  ==============  ===============================================
 
 The setup figure is read after the setup ECO stage at the end of routing
-(specification, section 9.3). In run r21 that stage swapped 10 cells to
-their SLVT twins, and the flow read a worst setup slack of -1.3 ps before
-the swaps and +15.0 ps after them, with the worst hold slack at +6.6 ps
+(specification, section 9.3). In run r23 that stage swapped 22 cells to
+their SLVT twins, and the flow read a worst setup slack of +0.9 ps before
+the swaps and +17.4 ps after them, with the worst hold slack at +8.1 ps
 in both.
 
 The surviving mutant makes one order-queue entry load its values half a
@@ -575,7 +619,7 @@ should keep 35 ps of hold margin at the block's ports.
 The sign-off command also notes what it left out. Paths through the
 macros rest on their typical-only view and are estimates, and so are
 the power and IR-drop figures. The DRC deck ran on 44 of the die's 216
-windows, and 29,066 markers in 20 rules that stock blocks also break
+windows, and 29,048 markers in 20 rules that stock blocks also break
 were not judged. The kit has no antenna rules and no LVS deck, and LVS
 traced the GDS's metal and vias to the cells' pins without extracting
 devices. Equivalence was checked in functional mode only, without the

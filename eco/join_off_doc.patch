@@ -2,10 +2,10 @@ join_off_doc.patch
 Document part of the release 1.1 change (joins disabled by a register bit)
 
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 747d3a3..8ebfd06 100644
+index c1fba51..fe7e008 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -216,12 +216,28 @@ static input ``ring_node_id``. Packets pass through it with one
+@@ -219,12 +219,29 @@ static input ``ring_node_id``. Packets pass through it with one
  ``clk_ring`` cycle of delay. The packet format and the register map are in
  the interface specification, section 6.
  
@@ -29,42 +29,48 @@ index 747d3a3..8ebfd06 100644
  ======
  
  The design is full scan with 16 chains, each inside one clock domain, as
- the following table gives. The lengths are those of run r21's final
+ the following table gives. The lengths are those of run r23's final
 -netlist, whose core domain has 9,631 flip-flops.
-+netlist, the release 1.0 netlist, whose core domain has 9,631 flip-flops.
++netlist, before the release 1.1 change, whose core domain has 9,631
++flip-flops.
  
  ============================  ========  ================  =========================================
  ``scan_in`` / ``scan_out``    Domain    Flip-flops        Placement
-@@ -232,6 +248,16 @@ bits 2 to 15                  core      687 or 688 each   one horizontal band ea
+@@ -235,6 +252,16 @@ bits 2 to 15                  core      687 or 688 each   one horizontal band ea
                                                            southernmost and bit 15 the northernmost
  ============================  ========  ================  =========================================
  
 +Release 1.1 adds the ``JOIN_OFF`` flip-flop to the core domain. Its ECO
 +stitches it into the one core chain that holds 687 flip-flops in the
-+release 1.0 netlist. It becomes that chain's first flip-flop, at the end
++released netlist. It becomes that chain's first flip-flop, at the end
 +nearest its ``scan_in`` pin on the west edge, away from any synchroniser
 +pair. Every core chain then holds 688 flip-flops and the shift length
 +stays 688 cycles. These lengths belong to the release 1.1 database, not
-+to the release 1.0 views (section 13). The scan shift simulation of
-+release 1.1 takes each chain's length and inversions from that
-+database's netlist.
++to the views of the release before it (section 13). The scan shift
++simulation of release 1.1 takes each chain's length and inversions from
++that database's netlist.
 +
  Each core chain runs east along the lower half of its band and back west
  along the upper half, so that both of its ends are at the west edge,
  beside the test pins. The link and ring chains run the same way over
-@@ -542,6 +568,12 @@ the same database ended SIGNOFF PASS, and each of the project's own
- scripts in ``make signoff`` passed as well. The block is signed off as
- release 1.0.
+@@ -578,16 +605,7 @@ were still run r21's, and they have since been replaced by run r23's.
+ The project's clock-tree script failed on one pin, as the following
+ table gives, so run r23 is not signed off.
  
-+The committed views and every measured figure in these notes belong to
-+release 1.0. Release 1.1 is made by an ECO on release 1.0's routed
-+database and is signed off by a configuration of its own, with the same
-+limits. That sign-off run has not yet been made, so release 1.1 is not
-+signed off.
-+
- The items in the following table pass in run r21 but remain listed,
- because each leaves little margin or marks a limit of what was checked.
+-==========================  ================================  ==============  ===============================================
+-Item                        r23 figure                        Limit           Where
+-==========================  ================================  ==============  ===============================================
+-clock slew at TT            60.3 ps at 1 of 617 link tree     60 ps           ``link_write_0/A``, the input of a line-store
+-                            pins, both modes                                  write-clock leaf, at the end of the 75 um net
+-                                                                              from ``link_write_root_0`` (58.5 ps in run r21)
+-==========================  ================================  ==============  ===============================================
+-
+-The items in the following table pass in run r23 but remain listed,
+-because each leaves little margin or marks a limit of what was checked.
++==========================  ================================  ==============  ========================================because each leaves little margin or marks a limit of what was checked.
  
+ ==========================  ================================  ==============  ===============================================
+ Item                        r23 figure                        Limit           Where
 diff --git a/doc/interface.rst b/doc/interface.rst
 index 0acb227..43d91fd 100644
 --- a/doc/interface.rst

@@ -73,6 +73,12 @@ r20   747bbc9, then the      sign-off   -1.1, then   -1.1, then   +34.2     +6.9
 r21   3853cdf, 1e47655       sign-off   +15.0        0            +33.7     +6.6   0         0       345.2 um2
       from the tree step     (release   (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
                              run)                                 off)                       0 DRC   3.92%
+r22   c95e9cc                sign-off   +15.2        0            +31.4     +8.1   0         0       345.2 um2
+                             (make      (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
+                             signoff)                             off)                       0 DRC   3.91%
+r23   2b387c8                sign-off   +17.4        0            +31.4     +8.1   0         0       345.2 um2
+                             (make      (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
+                             signoff)                             off)                       0 DRC   3.91%
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -86,8 +92,10 @@ func SS setup misses), rows r10 and r12 the flow's repair log after the
 tree (flow SDC, both corners), rows r11 and r15 the sign-off run's
 figures like r09, row r14 the flow's report at global routing, and
 row r17 the sign-off command's slack and routing checks alone, and
-rows r19 to r21 the sign-off run's figures like r09. DRC is
-the detailed router's violation count after the pass named. Run r06's
+rows r19 to r23 the sign-off run's figures like r09. DRC is
+the detailed router's violation count after the pass named. Run r22's
+router put 82 signal nets on M8, which the sign-off command's routing
+check failed (its record, section 4). Run r06's
 router was killed for memory in its eighth pass, and run r07 was
 stopped in the same pass. Each row's record follows below.
 
@@ -111,8 +119,9 @@ stopped in the same pass. Each row's record follows below.
 * ``r17_loop_and_repair.rst``: runs r16 and r17, the sweep, head-ready and repair fixes to a routed database
 * ``r19_full_run.rst``: the misses of run r17 and their trials, and run r19
 * ``r20_release_run.rst``: run r20, the setup ECO, and the release run r21
+* ``r22_repeatable_route.rst``: why runs r20 and r21 routed differently, the rebuilt router database, runs r22 and r23
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),
 ``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``,
-``sanok_rcu_r11.png``, ``sanok_rcu_r15.png``, ``sanok_rcu_r19.png`` and ``sanok_rcu_r21.png`` (final databases) are drawn by
+``sanok_rcu_r11.png``, ``sanok_rcu_r15.png``, ``sanok_rcu_r19.png``, ``sanok_rcu_r21.png`` and ``sanok_rcu_r23.png`` (final databases) are drawn by
 ``scripts/layout_picture.py`` with cells coloured by unit.

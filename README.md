@@ -8,61 +8,84 @@ are written into an eight-macro line store on the link clock and sent on
 the core clock to each waiter in its own request order. The block is
 SystemVerilog, implemented flat in ASAP7 with OpenROAD-flow-scripts, at
 49,217 logic cells by the sign-off command's count (61,437 standard cells
-in run r21's final database) and ten `fakeregfile_128x64` macros.
+in run r23's final database) and ten `fakeregfile_128x64` macros.
 
-![Final layout, cells coloured by unit](runs/sanok_rcu_r21.png)
+![Final layout, cells coloured by unit](runs/sanok_rcu_r23.png)
 
-The picture is run r21's final database: the four line-store pairs in a
+The picture is run r23's final database: the four line-store pairs in a
 row centred on `clk_d2d` at the south, hash banks at the north, order
 queues (purple) over the north half, slot table (blue) between and
 beside the rows, receive flip-flops (red) under the line-store channels
 and the other link registers (orange) beside `clk_d2d`.
 
-**Status: release 1.0, signed off on run r21.** Run r21 is the release
-run, a `make signoff` from a clean checkout of 3853cdf, into which
-1e47655 was pulled during the tree step (it changes only the setup ECO
-stage at the end of routing, which had not yet run). Every check of the
-sign-off command passed in both modes at SS, TT and FF except `rebuilt`,
-because the committed views were still those of run r19, and every own
-script passed. With run r21's views committed (5900cb5), `signoff run
---record` on the same database ended SIGNOFF PASS and wrote
-`runs/signoff.csv` (e4b0728), and `signoff run --release` at e4b0728
-then ended SIGNOFF PASS with 30 checks passed. The record is
-`runs/r20_release_run.rst`.
+**Status: release 1.0 (run r21, commit bbd3434) is the signed-off
+release. The head is not signed off.** Its flow now routes the same way
+in every run, and run r23, a `make signoff` from a clean checkout of
+2b387c8, passed every check of the sign-off command in both modes at
+SS, TT and FF except `rebuilt`, since the committed views were still run
+r21's. With run r23's views committed (54a9ecd), `signoff run
+--record` on the same database ended SIGNOFF PASS (dd097ad). But
+the project's clock-tree script reads 60.3 ps of clock slew at TT at one
+pin of the link tree (`link_write_0/A`), against 60 ps, where run r21
+read 58.5 ps. The miss is listed in `signoff/pending`, and release 1.0.1
+waits for its fix and for a second clean run that rebuilds the committed
+views. The record is `runs/r22_repeatable_route.rst`.
 
-Release 1.0 contains the RTL and its testbench, the constraints of both
-modes, the flow scripts, the sign-off configuration, and the LEF abstract
-and the Liberty views at SS, TT and FF in `views/`, which are run r21's.
-The GDS, netlist, SPEF and SDC are built by `make views` from the final
-database and are not committed. `doc/integration.rst` gives the
-integration notes with run r21's figures.
+The committed views in `views/` are run r23's. Release 1.0's views are
+those of commit bbd3434. The GDS, netlist, SPEF and SDC are built by
+`make views` from the final database and are not committed.
+`doc/integration.rst` gives the integration notes with run r23's
+figures.
+
+Two clean runs of release 1.0 could route differently (runs r20 and
+r21), because the detailed router takes nets in database order and the
+tree step numbers the nets that it creates in an order that varies from
+run to run. `make grt` now rebuilds the global-route database from its
+DEF before detailed routing. The tree steps of runs r20, r21 and r22
+numbered their nets in three ways and gave one rebuilt database, and two
+routes of it, made an hour apart under different loads of the machine,
+were the same database byte for byte (run r23 and a trial route at
+12 threads). Detailed routing is pinned to 12 threads. Other thread
+counts were not tried. The stages after routing, run again on the
+trial route in another folder, gave run r23's final database byte for
+byte, so a rebuild at the pinned counts is expected to give the
+committed views exactly. A second clean `make signoff` that shows this
+end to end has not been run. The LEF abstract now obstructs the
+layers that the block uses over the whole layout, so it no longer
+follows the routing.
+
+Release 1.1, which adds a register bit that turns joins off, is being
+prepared as an ECO on the release database. Its patches to the RTL,
+testbench, models and documents are in `eco/`, and `make eco-tree`
+applies them to a copy of the tree. Its ECO stage and its own sign-off
+configuration are not written yet.
 
 ## Targets and results
 
 Each figure names the run it comes from (see `runs/README.rst`). All
-are from run r21 at the commits above.
+are from run r23 at 2b387c8 unless the row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Cells | about 48,000 logic cells | 49,217 logic cells (sign-off's count), 61,437 standard cells placed | sign-off |
 | Outline | die at most 20,400 um2, width over height 1.45 to 1.55 | 20,341 um2, 1.488 (core 171.83 x 114.75 um) | sign-off |
 | Starting utilisation | 54% | 54.8% at the start, 59.5% placed | `scripts/check_floorplan.py` |
-| clk_core setup at SS | 888.9 ps, 25 ps uncertainty, 5% OCV | +15.0 ps after the setup ECO (completion FIFO read pointer to the popped slot's bank index; -1.26 ps in the flow before it); the worst register setup slack is +191.3 ps at TT and +268.7 ps at FF | sign-off |
-| clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | +33.7 ps on `d2d_tx_slot[5]` | sign-off |
-| Hold, functional mode | met at SS, TT and FF | +24.1, +18.3 and +6.6 ps | sign-off |
-| Hold, shift mode | met at SS, TT and FF | +22.0, +18.3 and +6.6 ps; transmit outputs +82.8, +41.7 and +17.3 ps | sign-off |
-| Clock slew | 60 ps at TT | 51.7 ps at clock pins (sign-off); 58.5 ps at every tree pin (`link_write_0/A`) | sign-off, `scripts/clock_tree_report.py` |
-| Data slew | 320 ps | 287.9 ps worst (FF), 0 pins over | sign-off |
-| Port skew, clk_core at SS | 44.4 ps | 19.9 ps, 0 of 630 port registers over | sign-off |
-| clk_core insertion, skew (SS, TT, FF, both modes) | 350 ps, 80 ps | 331.1 and 67.7 ps at SS, 257.3 and 52.9 ps at TT, 218.4 and 47.2 ps at FF | `scripts/clock_tree_report.py` |
-| Macro clock lead at SS | at most 35 ps | 28.4 ps (core), 21.6 ps (link) | same |
-| clk_d2d insertion at SS, skew | under 150 ps (plan), 350 ps and 80 ps | 147.5 ps, skew 31.1 ps | same |
-| Write clocks against receive flip-flops | no later (plan) | 127.2 against 134.3 ps at SS, 101.3 against 103.7 ps at TT, 88.1 against 88.1 ps at FF | same |
-| Hold cells, by cause | under 8% of standard-cell area | 3.92% (345.2 of 8,817.6 um2): D2D ports 54.5, crossings 0, macro pins 15.3, scan chains 245.2, other outputs 10.0, other inputs 9.8, within one domain 10.4 um2 | `scripts/hold_cells_report.py` |
-| SLVT share | at most 28% of cells | 11.02% of 61,437 cells | `scripts/vt_share.py` |
-| Routing | no violation | 0 after the router's stubborn-tiles pass (iteration 6) | sign-off |
+| clk_core setup at SS | 888.9 ps, 25 ps uncertainty, 5% OCV | +17.4 ps after the setup ECO (completion FIFO read pointer to the slot table's `live_clear_index[4]`; +0.9 ps in the flow before it); the worst register setup slack is +193.7 ps at TT and +269.4 ps at FF | sign-off |
+| clk_d2d setup at SS | 1,000 ps, 30 ps uncertainty | +31.4 ps on `d2d_tx_addr[4]` | sign-off |
+| Hold, functional mode | met at SS, TT and FF | +24.1, +18.0 and +8.1 ps | sign-off |
+| Hold, shift mode | met at SS, TT and FF | +21.7, +18.0 and +8.1 ps; transmit outputs +82.6, +41.7 and +17.8 ps | sign-off |
+| Clock slew | 60 ps at TT | 52.0 ps at clock pins (sign-off); **60.3 ps at one tree pin (`link_write_0/A`), not met**, listed in `signoff/pending` | sign-off, `scripts/clock_tree_report.py` |
+| Data slew | 320 ps | 301.3 ps worst (FF), 0 pins over | sign-off |
+| Port skew, clk_core at SS | 44.4 ps | 20.6 ps, 0 of 630 port registers over | sign-off |
+| clk_core insertion, skew (SS, TT, FF, both modes) | 350 ps, 80 ps | 330.7 and 67.5 ps at SS, 257.0 and 52.9 ps at TT, 218.3 and 47.2 ps at FF | `scripts/clock_tree_report.py` |
+| Macro clock lead at SS | at most 35 ps | 28.5 ps (core), 22.2 ps (link) | same |
+| clk_d2d insertion at SS, skew | under 150 ps (plan), 350 ps and 80 ps | 147.6 ps, skew 31.3 ps | same |
+| Write clocks against receive flip-flops | no later (plan) | 127.9 against 134.8 ps at SS, 102.0 against 104.3 ps at TT, 88.5 against 88.7 ps at FF | same |
+| Hold cells, by cause | under 8% of standard-cell area | 3.91% (345.2 of 8,817.6 um2): D2D ports 54.5, crossings 0, macro pins 15.3, scan chains 245.2, other outputs 10.0, other inputs 9.8, within one domain 10.4 um2 | `scripts/hold_cells_report.py` |
+| SLVT share | at most 28% of cells | 11.04% of 61,437 cells | `scripts/vt_share.py` |
+| Routing | no violation | 0 after the router's stubborn-tiles pass (iteration 6), and the same route in a second run of the same database | sign-off |
 | DRC, LVS | no class beyond a stock block's | 0, LVS clean | sign-off |
-| Static IR drop | 2% per rail, 2 mW per macro | 1.465% on VDD, 1.477% on VSS, at the link trunk buffers; 98.0 mW workload power | sign-off |
+| Static IR drop | 2% per rail, 2 mW per macro | 1.466% on VDD, 1.479% on VSS, at the link trunk buffers; 98.1 mW workload power | sign-off |
 | Request, response, return rates | 100% each | 100, 100, 100 | sign-off (bench) |
 | Return latency | 4 link + 7 core cycles (10,222 ps) | 8,023 ps worst, uncontended | sign-off (bench) |
 | Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30), control 100%; the survivor is the gate clock inversion listed under Open | sign-off |
@@ -73,23 +96,29 @@ are from run r21 at the commits above.
 
 ## Open
 
-- `signoff/pending` holds no row.
-- Setup at SS passes by 15.0 ps only after the setup ECO. Before it,
-  run r21 read -1.26 ps and run r20 -1.12 ps in the flow, where run r19
-  had passed by 1.1 ps at sign-off, on the path from the completion
-  FIFO's read pointer through its read multiplexer to the slot lookups
-  that 3d32f61 moved into the pop cycle. Two detailed routes of one
-  global route differ by that much, so the margin rests on the ECO's
-  threshold swaps (10 cells in run r21).
-- The committed views match only the run that wrote them. The detailed
-  router's result differs between two runs of the same global route, so
-  a new `make signoff` builds views whose Liberty entries differ by up
-  to about 1 ps, and `rebuilt` fails until they are committed again.
+- `signoff/pending` holds one row, `clock_tree`: the project's
+  clock-tree script reads 60.3 ps of slew at TT at `link_write_0/A`, the
+  input of one line-store write-clock leaf, against 60 ps (run r23). The
+  net from `link_write_root_0` beside the link multiplexer to the four
+  west write leaves carries four BUFx24 inputs. Run r21's route of it read
+  58.5 ps. A change to the write roots is being tried at the tree step.
+- A second clean `make signoff` with run r23's views committed before it
+  starts has not been run.
+- Setup at SS passes by 17.4 ps only after the setup ECO, which swapped
+  22 cells to SLVT twins of the same layout. Before it the flow
+  read +0.9 ps (run r21 read -1.26 ps, run r20 -1.12 ps), on the
+  completion FIFO's read pointer to the slot lookups that 3d32f61 moved
+  into the pop cycle.
+- The setup ECO's hold guard reads hold at the pins of the cell that it
+  has just swapped. A later swap of a neighbour can lower it again: on
+  run r21's database one flip-flop read 15.6 ps after its own swap and
+  10.7 ps after all ten, below the guard's 15 ps margin, though still
+  met.
 - The routing ECO stage (`make eco`) reroutes the nets that the router
   leaves in violations. It did not converge on run r11's database and
   is not part of `make route`. Since 73adc59 the router runs its passes
-  until no violation is left, and the routers of runs r19 to r21 left
-  none.
+  until no violation is left, and the routers of runs r19 to r23 left
+  none. Its new hand-over to the setup ECO has not been run.
 - One mutant survives the bench: the clock of one order-queue entry's
   clock gate inverted. The entry then loads the same values half a cycle
   early, and they are read at that edge only when a request is pushed
@@ -101,7 +130,10 @@ are from run r21 at the commits above.
   by a cycle, so the rule that no slot is freed while a join is in C is
   no longer exercised there (model README, section 5).
 - Clock slew at SS is read but judged only at TT, where the specification
-  sets it: at SS the core tree reaches 84.2 ps at 296 of 13,229 tree pins (run r21).
+  sets it: at SS the core tree reaches 84.2 ps at 348 of 13,229 tree pins (run r23).
+- Release 1.1: the patches in `eco/` are written and pass on a patched
+  copy (bench, models), but the ECO stage on the release database, its
+  sign-off configuration and the bench runs' place in it are not made.
 
 ## RTL freeze
 
@@ -155,17 +187,18 @@ KLayout's Python module, all as installed on the machine, and rumur
 |---|---|
 | `.ci/run` | the test command: lock, design, bench, coverage and mutant checks, the reset simulation, the flow through placement, the early sign-off run, the floorplan and scan checks and the scan shift simulation |
 | `make model` | reference model tests and the two Murphi models (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu`; `make grt` ends by rebuilding the global-route database from its DEF, so that the router reads the same database in every run |
 | `make clock-slew` | clock pin slews at TT by driving net, on the tree step's database and the placement estimate by default |
 | `make setup-eco` | the setup ECO on the router's database (`5_5_routed.odb`): cells on paths under 15 ps of setup slack at SS swapped to SLVT cells of the same layout, without rerouting; `make route` ends with it |
-| `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`); it did not converge on run r11's database, see Open |
+| `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`), then runs the setup ECO on the result; it did not converge on run r11's database, see Open |
+| `make eco-tree` | a copy of the tracked files with the release 1.1 patches in `eco/` applied, in `build/eco/tree` |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks: scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, insertion delay, skew and clock slew at every tree pin at SS, TT and FF in both modes, and the views' port timing against flat timing; it fails at the end if any of them failed |
 
-Run r21's `make signoff` took 2 hours 3 minutes at 8 threads, the
-sign-off command and the own checks included, with detailed routing at
-12 (`ROUTE_CORES=12`, 45 minutes and 23.1 GB at most). CI ran for 17
-to 40 minutes at 3 to 6 threads.
+Run r23's `make signoff` took 2 hours 37 minutes at 8 threads, the sign-off
+command and the own checks included, with detailed routing at 12
+threads (58 minutes and 23.6 GB at most), while other jobs loaded the
+machine. CI ran for 17 to 40 minutes at 3 to 8 threads.
 
 ## Documents
 
