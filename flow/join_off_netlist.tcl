@@ -68,8 +68,8 @@ proc new_net {name} {
 # A cell of the neighbours' threshold, its pins given as {pin net}. Only
 # masters that the release already uses are taken: it has no RVT BUFx2,
 # so the buffers are LVT like its own, and no XOR2x1.
-proc new_cell {name function pins} {
-  set vt [expr {$function eq "BUFx2" ? "L" : $::cell_vt}]
+proc new_cell {name function pins {vt ""}} {
+  if {$vt eq ""} { set vt [expr {$function eq "BUFx2" ? "L" : $::cell_vt}] }
   set master [[ord::get_db] findMaster ${function}_ASAP7_75t_$vt]
   if {$master eq "NULL"} { error "join_off: no cell ${function}_ASAP7_75t_$vt" }
   set inst [odb::dbInst_create $::block $master $name]
@@ -148,6 +148,14 @@ set error_flop     [register u_csr.csr_ack_error]
 foreach net [list $core_reset $ring_reset_n] {
   if {[load_count $net] > $many_loads} { error "join_off: reset net [$net getName] has [load_count $net] loads" }
 }
+
+# The core reset leaves its synchroniser on a short net to the first
+# buffer of the reset tree, and stage P's decision paths start there. A
+# branch from it to the register block (30 um away) added 8 fF and
+# 40 ps to those paths, so a buffer beside the synchroniser drives the
+# branch instead.
+set cell [new_cell u_csr.eco_core_reset BUFx2 [list A $core_reset]]
+set core_reset [output_net $cell Y]
 
 # ----------------------------------------------------------------------
 # Flip-flop
@@ -228,7 +236,9 @@ move_pin [$error_flop findITerm D] [output_net $cell Y]
 # eco_gate NET and: AND2(NET, ~join_off) between the driver and its loads
 # eco_gate NET or:  OR2(NET, join_off)
 # eco_gate_loads NET and|or {INST/PIN ...}: the same gate, but only the
-# listed load pins move to its output and the other loads keep NET
+# listed load pins move to its output and the other loads keep NET.
+# A gate takes the threshold of the cut net's driver, because the cut
+# nets lie on stage P's paths, where an RVT OR2 cost 36 ps.
 set gates {}
 set gate_index 0
 
@@ -294,7 +304,8 @@ foreach entry $gates {
   lassign $entry net kind loads
   set total [load_count $net]
   set function [expr {$kind eq "and" ? "AND2x2" : "OR2x2"}]
-  set cell [new_cell u_probe.eco_gate_$gate_index $function [list A $net B [dict get $gate_sources $kind]]]
+  set vt [lindex [split [[[[net_driver $net] getInst] getMaster] getName] _] end]
+  set cell [new_cell u_probe.eco_gate_$gate_index $function [list A $net B [dict get $gate_sources $kind]] $vt]
   set gated [output_net $cell Y]
   foreach iterm $loads { move_pin $iterm $gated }
   puts "Gate $gate_index: [string toupper $kind] on [$net getName], [llength $loads] of $total loads moved\
@@ -361,7 +372,12 @@ puts "Scan: chain $chain_index ([expr {$longest - 1}] flip-flops) takes the flip
 # Each new cell goes to the mean of its nets, each net counted at the
 # mean of its other pins. A gate counts only its own net's driver and
 # loads, so that it sits at the net that it cuts and not halfway to the
-# register block. The loop runs until the positions settle.
+# register block, and the reset buffer only its input, so that it sits
+# at the synchroniser. The loop runs until the positions settle.
+set anchor_pins [dict create u_csr.eco_core_reset {A}]
+for {set index 0} {$index < [llength $gates]} {incr index} {
+  dict set anchor_pins u_probe.eco_gate_$index {A Y}
+}
 set old_cells [dict create]
 foreach inst [$block getInsts] { dict set old_cells [$inst getName] 1 }
 foreach inst $added { dict unset old_cells [$inst getName] }
@@ -379,7 +395,7 @@ foreach inst $added {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     if {[load_count $net] > $many_loads} continue
-    if {[string match u_probe.eco_gate_* [$inst getName]] && [[$iterm getMTerm] getName] ni {A Y}} continue
+    if {[dict exists $anchor_pins [$inst getName]] && [[$iterm getMTerm] getName] ni [dict get $anchor_pins [$inst getName]]} continue
     lappend anchors([$inst getName]) [list $iterm $net]
   }
 }
