@@ -78,3 +78,23 @@ proc scan_chain {index} {
     set net [[[$stop getInst] findITerm QN] getNet]
   }
 }
+
+# Markers of a router report, and the nets of the change named in them
+# (changed: dict of net name to its kind)
+proc route_markers {path changed} {
+  set markers 0
+  set found {}
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      set name [string range $source 4 end]
+      if {[string match net:* $source] && [dict exists $changed $name]} {
+        lappend found "$name ([dict get $changed $name])"
+      }
+    }
+  }
+  close $report
+  return [list $markers [lsort -unique $found]]
+}
