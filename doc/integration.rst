@@ -21,11 +21,10 @@ east edge has no pins.
 
 What is seen at the ports is given in the interface specification. These
 notes give what the chip must provide and what it receives. The measured
-figures in them come from the final database of run r26. That run
-started from the placed database of run r24, which is the same byte for
-byte as that of a clean run, and built the clock trees, the routing, the
-setup ECO, the final stage and the views with the present flow. Section 13
-gives what remains open.
+figures in them come from the final database of release 1.0.1, which
+is run r27, a clean ``make signoff`` of commit 588d90a. Run r26 gave the
+same final database byte for byte, so figures that name run r26 are
+also the release's. Section 13 gives what remains open.
 
 2 Ports and edges
 =================
@@ -445,7 +444,7 @@ chip times its own drivers. Paths through the macros in them rest on the
 macros' typical-only view and are estimates.
 
 The abstract and the three Liberty views are committed as generated
-files in the ``views`` folder, at present those of run r26, and each
+files in the ``views`` folder, at present those of release 1.0.1, and each
 names its generator on its first line. The sign-off configuration lists
 them under ``[[rebuilt]]``, so every sign-off run holds them to the ones
 just built: the abstract must be equal and the Liberty figures within
@@ -562,55 +561,37 @@ the same routed database byte for byte (runs r22 and r23, each against a trial
 route), and the stages after routing, run again on the trial route, gave
 run r23's final database byte for byte.
 
-The committed views are those of run r26. That run was not a clean
-``make signoff``. It started from run r24's placed database, which is the
-same byte for byte as that of a clean run, and ran the tree step and
-every later stage with the present flow at the Makefile's thread counts
-(8, and 12 for detailed routing). A ``make signoff`` of the present head
-from a clean checkout is therefore expected to rebuild the committed
-views exactly, but it has not been run yet. Detailed routing at another
-thread count was not
-tried and may give another route, which moves Liberty figures by about
-1 ps and leaves the abstract as it is, since the abstract depends on the
-outline and the pins only.
+The committed views are those of release 1.0.1. They were first
+committed from run r26, which started from run r24's placed database,
+the same byte for byte as that of a clean run. Run r27, a clean ``make
+signoff`` of commit 588d90a, then built a different tree-step database,
+the same global-route database, and the same routed and final databases
+and views byte for byte, so ``rebuilt`` passed with nothing recommitted.
+A rebuild at the Makefile's thread counts (8, and 12 for detailed
+routing) is therefore expected to give the committed views exactly.
+Detailed routing at another thread count was not tried and may give
+another route, which moves Liberty figures by about 1 ps and leaves the
+abstract as it is, since the abstract depends on the outline and the
+pins only.
 
 13 Known misses
 ===============
 
-Release 1.0 is run r21's database and views (commit bbd3434), signed
-off with SIGNOFF PASS and every own script passing. The views now in
-the ``views`` folder are run r26's (section 12.2). In run r26 every check
-of the sign-off command passed in both modes at every corner except
-``rebuilt``, as the following table gives. That check compared the views
-just built with the committed ones, which were still run r24's. The
-committed Liberty views have since been replaced by run r26's, which are
-the same byte for byte as the ones built. The sign-off command, run
-again with ``--record`` on run r26's database and those views, passed
-every check (29 passed, ``rebuilt`` 4 of 4). Run r26 is still not a
-clean ``make signoff``, so release 1.0.1 is not made.
+Release 1.0.1 is run r27's database and the views committed before it
+(commit 588d90a). The sign-off command passed every check in both modes
+at every corner (``SIGNOFF PASS``, 30 checks), and every project script
+passed on the final database: the scan shift simulation (16 of 16
+chains), the reset simulation (6 of 6 outputs), the floorplan and scan
+check (6 of 6 items), the SLVT share (10.67% of cells), the hold cells
+(3.87% of the standard-cell area), the clock-tree report (31 of 31
+items) and the port timing of the views. Release 1.0 (run r21, commit
+bbd3434) is replaced by it.
 
-==========================  ================================  ==============  ===============================================
-Item                        r26 figure                        Limit           Where
-==========================  ================================  ==============  ===============================================
-``rebuilt``                 1 of 4 items passed: 2,145 to     abstract        run r24's committed Liberty views at SS, TT
-                            2,354 entries differ in each      equal, Liberty  and FF against run r26's. The abstract was
-                            Liberty view                      within 1%       equal.
-==========================  ================================  ==============  ===============================================
-
-Every project script passed on run r26's final database: the scan shift
-simulation (16 of 16 chains), the reset simulation (6 of 6 outputs), the
-floorplan and scan check (6 of 6 items), the SLVT share (10.67% of cells),
-the hold cells (3.87% of the standard-cell area) and the port timing of
-the views. The clock-tree script passed 31 of 31 items, so run r26 has no
-miss of the clock-tree script. The line-store write-clock leaf that read
-60.3 ps of clock slew at TT in run r23 (``link_write_0/A``) reads
-52.6 ps, and the worst pin of the link tree at TT reads 56.1 ps.
-
-The items in the following table pass in run r26 but remain listed,
+The items in the following table pass in release 1.0.1 but remain listed,
 because each leaves little margin or marks a limit of what was checked.
 
 ==========================  ================================  ==============  ===============================================
-Item                        r26 figure                        Limit           Where
+Item                        1.0.1 figure                      Limit           Where
 ==========================  ================================  ==============  ===============================================
 setup, functional, SS       +15.4 ps                          0 ps            arbiter's ``serve_slot[4]`` to the slot
                                                                               table's ``freed_last``, on no port path

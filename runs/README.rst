@@ -92,6 +92,11 @@ r26   01e7a22, r24's         sign-off   +15.4        0            +35.1     +5.0
       placement              (tree      (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
                              step to                              off)                       0 DRC   3.87%
                              checks)
+r27   588d90a                sign-off   +15.4        0            +35.1     +5.0   0         0       340.9 um2
+                             (make      (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
+                             signoff),                            off)                       0 DRC   3.87%
+                             release
+                             1.0.1
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -105,7 +110,7 @@ func SS setup misses), rows r10 and r12 the flow's repair log after the
 tree (flow SDC, both corners), rows r11 and r15 the sign-off run's
 figures like r09, row r14 the flow's report at global routing, and
 row r17 the sign-off command's slack and routing checks alone, and
-rows r19 to r26 the sign-off run's figures like r09. DRC is
+rows r19 to r27 the sign-off run's figures like r09. DRC is
 the detailed router's violation count after the pass named. Run r22's
 router put 82 signal nets on M8, which the sign-off command's routing
 check failed (its record, section 4). Run r06's
@@ -136,6 +141,7 @@ stopped in the same pass. Each row's record follows below.
 * ``join_off_trial.rst``: the release 1.1 JOIN_OFF ECO stage on run r26's routed database after a trial on run r23's, routed, setup at SS missed by 1.2 ps after repair
 * ``r23_join_off_cut_points.rst``: the cut points of the release 1.1 ``JOIN_OFF`` gating, found and proven on run r23's final netlist
 * ``r24_clock_slew.rst``: clock slew at the write-clock leaves (run r24) and on a scan clock leg (runs r25 and r26)
+* ``r27_release_1_0_1.rst``: run r27, the clean ``make signoff`` of release 1.0.1, the same database as run r26's
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),
 ``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``,

@@ -8,55 +8,50 @@ are written into an eight-macro line store on the link clock and sent on
 the core clock to each waiter in its own request order. The block is
 SystemVerilog, implemented flat in ASAP7 with OpenROAD-flow-scripts, at
 49,217 logic cells by the sign-off command's count (61,341 standard cells
-in run r26's final database, fill, decap and taps aside) and ten
+in the final database, fill, decap and taps aside) and ten
 `fakeregfile_128x64` macros.
 
 ![Final layout, cells coloured by unit](runs/sanok_rcu_r26.png)
 
-The picture is run r26's final database: the four line-store pairs in a
-row centred on `clk_d2d` at the south, hash banks at the north, order
-queues (purple) over the north half, slot table (blue) between and
-beside the rows, receive flip-flops (red) under the line-store channels
-and the other link registers (orange) beside `clk_d2d`.
+The picture is the release 1.0.1 database (drawn from run r26's, which
+is the same file): the four line-store pairs in a row centred on
+`clk_d2d` at the south, hash banks at the north, order queues (purple)
+over the north half, slot table (blue) between and beside the rows,
+receive flip-flops (red) under the line-store channels and the other
+link registers (orange) beside `clk_d2d`.
 
-**Status: release 1.0 (run r21, commit bbd3434) is the signed-off
-release. The head is not signed off.** Run r23 missed the project's
-clock-slew check by 0.3 ps at one link-tree pin. The head's flow fixes
-that pin with lighter write-clock leaves (cdbf616), and a scan clock leg
-that the next run (r24) then read at 60.2 ps gets a repeater at the
-tree step (01e7a22). Run r26, this flow from run r24's placement (the
-same database as every clean run's), passed every check of the sign-off
-command except `rebuilt`, whose committed views were still run r24's,
-and every project script, the clock-tree script's 31 items included.
-Its views are committed (fa9bc54), and `signoff run --record` on its
-database with them ended `SIGNOFF PASS sanok_rcu: 29 passed`, `rebuilt`
-4 of 4. A clean `make signoff` of the head, which must rebuild those
-views, has not been run, so release 1.0.1 is not made. The record is `runs/r24_clock_slew.rst`.
+**Status: release 1.0.1 is signed off.** It is run r27, `make signoff
+NUM_CORES=8 ROUTE_CORES=12` on a clean clone of commit 588d90a with an
+empty build folder, which ended `SIGNOFF PASS sanok_rcu: 30 passed`
+(`rebuilt` 4 of 4 against the views committed in fa9bc54) and
+`make signoff: every check passed` for the project's own scripts, in
+2 h 57 min. Release 1.0.1 replaces release 1.0 (run r21, commit
+bbd3434). Its flow differs from release 1.0's in a global-route
+database rebuilt before detailed routing, so that a rebuild repeats the
+route, an abstract that obstructs the occupied layers whole, lighter
+write-clock leaves of the link tree (cdbf616) and a repeater on long
+scan clock legs (01e7a22), which fixed the clock-slew misses of runs
+r23 and r24. The record is `runs/r27_release_1_0_1.rst`.
 
-The committed views in `views/` are run r26's. Release 1.0's views are
-those of commit bbd3434. The GDS, netlist, SPEF and SDC are built by
-`make views` from the final database and are not committed.
-`doc/integration.rst` gives the integration notes with run r26's
-figures.
+The committed views in `views/` are release 1.0.1's. Run r27 wrote
+them equal, byte for byte, to those committed from run r26. The GDS,
+netlist, SPEF and SDC are built by `make views` from the final database
+and are not committed. `doc/integration.rst` gives the integration
+notes with the release's figures.
 
-Two clean runs of release 1.0 could route differently (runs r20 and
-r21), because the detailed router takes nets in database order and the
-tree step numbers the nets that it creates in an order that varies from
-run to run. `make grt` now rebuilds the global-route database from its
-DEF before detailed routing. The tree steps of runs r20, r21 and r22
-numbered their nets in three ways and gave one rebuilt database, and two
-routes of it, made an hour apart under different loads of the machine,
-were the same database byte for byte (run r23 and a trial route at
-12 threads). Detailed routing is pinned to 12 threads. Other thread
-counts were not tried. The stages after routing, run again on the
-trial route in another folder, gave run r23's final database byte for
-byte, so a rebuild at the pinned counts is expected to give the
-committed views exactly. A clean `make signoff` that shows this end to
-end has not been run: run r25, a clean run of run r24's flow and views,
-was stopped in global routing to free the router's memory. The LEF
-abstract obstructs the layers that the block uses over the whole layout,
-so it does not follow the routing, and runs r23, r24 and r26 wrote the
-same abstract.
+A clean run repeats the release exactly. Two clean runs of release 1.0
+routed differently (runs r20 and r21), because the detailed router takes
+nets in database order and the tree step numbers the nets that it
+creates in an order that varies from run to run. `make grt` rebuilds the
+global-route database from its DEF before detailed routing, so the
+router always reads one order. Runs r26 and r27 had different tree-step
+databases and the same global-route database, and their routed and
+final databases and views came out the same byte for byte, under
+different loads of the machine (record r22 gives the earlier pairs).
+Detailed routing is pinned to 12 threads and every other stage to 8.
+Other thread counts were not tried. The LEF abstract obstructs the
+layers that the block uses over the whole layout, so it does not follow
+the routing.
 
 Release 1.1, which adds a register bit that turns joins off, is being
 prepared as an ECO on the release database. Its patches to the RTL,
@@ -79,7 +74,9 @@ setup swaps, and the ECO database has not been signed off
 ## Targets and results
 
 Each figure names the run it comes from (see `runs/README.rst`). All
-are from run r26 at 01e7a22 unless the row says otherwise.
+are release 1.0.1's, from run r27 at 588d90a, unless the row says
+otherwise. Run r26 (01e7a22) gave the same final database, so its
+records give the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -112,14 +109,10 @@ are from run r26 at 01e7a22 unless the row says otherwise.
 
 ## Open
 
-- A clean `make signoff` of the head, with run r26's views committed
-  before it starts, has not been run. Until one passes `rebuilt`, a
-  rebuild of run r26's views rests on the evidence of runs r22 and r23
-  (sections 4 and 5 of their record), and release 1.0.1 is not made.
 - Setup at SS passes by 15.4 ps only after the setup ECO, which swapped
   58 cells to SLVT twins of the same layout. Before it the flow read
   +2.1 ps (run r24 +3.5 ps, run r23 +0.9 ps).
-- Functional and shift-mode hold at FF is +5.0 ps in run r26, from a
+- Functional and shift-mode hold at FF is +5.0 ps in release 1.0.1, from a
   receive flip-flop to the write data of line-store macro 4. Run r24 read
   +7.6 ps on the same kind of path. The cause of the difference was not
   looked for.
@@ -150,7 +143,8 @@ are from run r26 at 01e7a22 unless the row says otherwise.
 - Clock slew is judged only at TT, where the locked limit sets it. The
   requirements also ask for the tree to be built to meet the limit at
   SS, and it does not: at SS the core tree reaches 84.8 ps at 364 of
-  13,229 tree pins, and the scan clock legs 68.2 ps at 3 of 24 (run r26).
+  13,229 tree pins, and the scan clock legs 68.2 ps at 3 of 24 (runs r26
+  and r27).
   It is listed in `signoff/pending` (`clock_slew_ss`).
 - Release 1.1: the patches in `eco/` are written and pass on a patched
   copy (bench, coverage, mutants, models, and gate simulation of the
