@@ -313,14 +313,21 @@ clock-slew:
 # ----------------------------------------------------------------------
 
 # The whole flow from synthesis to GDS and the hand-off views, then the
-# sign-off command and the project's own checks on the final database.
-# Every check runs even when one before it fails, and the target fails
-# at the end, naming the checks that failed.
+# sign-off command and the project's own checks on the final database,
+# then the release 1.1 ECO on that database and its own sign-off. Every
+# check runs even when one before it fails, and the target fails at the
+# end, naming the checks that failed.
 -include flow/own_checks.mk
 
 signoff:
 	$(MAKE) synth floorplan place cts grt route final views
-	$(MAKE) signoff-checks
+	@failed=""; \
+	$(MAKE) signoff-checks || failed="$$failed release"; \
+	$(MAKE) eco-synth || failed="$$failed eco_synth"; \
+	$(MAKE) join-off-eco || failed="$$failed eco_stage"; \
+	$(MAKE) eco-signoff-checks || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: release and ECO signed off"
 
 signoff-checks:
 	@failed=""; \
@@ -333,8 +340,8 @@ signoff-checks:
 	$(MAKE) check-clock-tree CHECK_ODB=$(CHECK_ODB) || failed="$$failed clock_tree"; \
 	$(PYTHON) scripts/port_timing_check.py --odb $(CHECK_ODB) --views $(VIEWS) \
 	  --out build/own_checks/port_timing_report.txt || failed="$$failed port_timing"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every check passed"
+	if [ -n "$$failed" ]; then echo "make signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-checks: every check passed"
 
 # ----------------------------------------------------------------------
 # Sign-off of the release 1.1 ECO

@@ -98,3 +98,22 @@ proc route_markers {path changed} {
   close $report
   return [list $markers [lsort -unique $found]]
 }
+
+# A net's wires as text, one entry per shape, to find the nets that a
+# route changed
+proc wire_text {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set text {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      lappend text [[$piece cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+  return $text
+}

@@ -2,14 +2,15 @@
 # join_off_route.tcl   Detailed route of the JOIN_OFF change
 # ----------------------------------------------------------------------
 
-# Only the nets of the change are routed. The database still holds the
-# release's guides of every net, and with them the router's later passes
-# ripped up release nets around markers that it finds in the release's
-# own wires (about 600 on M1 and M2 on run r26's database, which the
-# sign-off routing check passed). The guides of every other net are
-# therefore cleared, so the router keeps their wires exactly, and the
-# markers left at the end are checked to lie on release nets only. It
-# reads the whole block again, about 20 GB.
+# Only the nets of the change and the release nets beside its cells are
+# routed. The database still holds the release's guides of every net,
+# and with them the router's later passes ripped up release nets around
+# markers that it finds in the release's own wires (about 600 on M1 and
+# M2 on run r26's database, which the sign-off routing check passed).
+# The guides of every other net are therefore cleared, so the router
+# keeps their wires exactly, and the markers left at the end are checked
+# to lie on release nets whose wires the route kept. It reads the whole
+# block again, about 20 GB.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_1_netlist.odb eco_0_release.sdc
 source [file join $::env(DESIGN_DIR) join_off_queries.tcl]
@@ -22,13 +23,63 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
+# Release nets whose M1 or M2 wires pass over a cell on a new or rewired
+# net, or within 0.1 um of it, keep their guides too, so that the router can
+# move them off the new pins. Without them, three shorts on M2 stayed
+# at new and rewired pins on run r27's database.
+set halo [expr {[$block getDbUnitsPerMicron] / 10}]
+set boxes {}
+dict for {name kind} $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $kind eq "pin_added"} continue
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set boxes [lsort -unique $boxes]
+
+set paths  [odb::dbWirePathItr]
+set path   [odb::dbWirePath]
+set piece  [odb::dbWirePathShape]
+set nearby [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $changed [$net getName]] || [$net isSpecial]} continue
+  $paths begin $wire
+  while {![dict exists $nearby [$net getName]] && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      if {[[$piece cget -layer] getName] ni {M1 M2}} continue
+      set shape [$piece cget -shape]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} continue
+        dict set nearby [$net getName] 1
+        break
+      }
+      if {[dict exists $nearby [$net getName]]} break
+    }
+  }
+}
+
+# Wires before the route, to find the nets that it changes
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set before [$net getName] [wire_text $net] }
+}
+
 set cleared 0
 foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]] || ![llength [$net getGuides]]} continue
+  set name [$net getName]
+  if {[dict exists $changed $name] || [dict exists $nearby $name] || ![llength [$net getGuides]]} continue
   $net clearGuides
   incr cleared
 }
-puts "Guides kept on [dict size $changed] nets of the change, cleared on $cleared"
+puts "Guides kept on [dict size $changed] nets of the change and [dict size $nearby] release nets beside its cells, cleared on $cleared"
+set record [open $::env(RESULTS_DIR)/eco_2_route_nets.txt w]
+foreach name [lsort [dict keys $nearby]] { puts $record "beside $name" }
+close $record
 
 # The first pass cuts the block into workers of 7 gcells from the gcell
 # grid's origin. On the release's grid a worker edge at x = 135.66 um cut
@@ -45,22 +96,36 @@ $grid resetGrid
 $grid addGridPatternX [lindex $lines_x 6] [expr {[llength $lines_x] - 6}] $step
 $grid addGridPatternY [lindex $lines_y 6] [expr {[llength $lines_y] - 6}] $step
 
-# The new branches were clean after the second pass on run r26's
-# database, and later passes only revisit the release's markers, which
-# they cannot move.
-set passes 3
+# On run r26's database the marker count settled at pass 2, and later
+# passes only revisit the release's markers, which they cannot move.
+# The router stops after pass 3.
+set last_pass 3
 set started [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $passes
+  -droute_end_iter $last_pass
 puts [format "Detailed route: %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 if {![design_is_routed]} {
   error "join_off_route: nets are left unrouted"
 }
 
-set markers [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt $changed]
-puts "Router markers left: [lindex $markers 0], on nets of the change: [llength [lindex $markers 1]]"
-if {[llength [lindex $markers 1]]} {
-  error "join_off_route: markers on nets of the change: [join [lindex $markers 1] {, }]"
-}
-
 orfs_write_db $::env(RESULTS_DIR)/5_5_routed.odb
+
+# Release nets whose wires the route changed
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $changed $name] || ![dict exists $before $name]} continue
+  if {[wire_text $net] ne [dict get $before $name]} { lappend rerouted $name }
+}
+set record [open $::env(RESULTS_DIR)/eco_2_route_nets.txt a]
+foreach name [lsort $rerouted] { puts $record "rerouted $name" }
+close $record
+puts "Release nets rerouted: [llength $rerouted] ([llength [lsearch -all -inline -not [lmap name $rerouted {dict exists $nearby $name}] 1]] of them not beside the change)"
+
+# Every marker left must lie on release wires that the route kept
+foreach name $rerouted { dict set changed $name rerouted }
+set markers [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt $changed]
+puts "Router markers left: [lindex $markers 0], on nets of the change or rerouted: [llength [lindex $markers 1]]"
+if {[llength [lindex $markers 1]]} {
+  error "join_off_route: markers on nets of the change or rerouted: [join [lindex $markers 1] {, }]"
+}
