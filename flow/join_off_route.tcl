@@ -23,6 +23,17 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
+# The router left the new flip-flop's clock and scan-enable pins apart
+# from the kept wires of their nets on run r27's database (two opens in
+# the sign-off LVS check), so those two nets lose their wires here and
+# are routed again whole from their guides.
+dict for {name kind} $changed {
+  if {$kind ne "pin_added"} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "Wires removed before the route: $name"
+}
+
 # Release nets whose M1 or M2 wires pass over a cell on a new or rewired
 # net, or within 0.1 um of it, keep their guides too, so that the router can
 # move them off the new pins. Without them, three shorts on M2 stayed
