@@ -97,6 +97,9 @@ r27   588d90a                sign-off   +15.4        0            +35.1     +5.0
                              signoff),                            off)                       0 DRC   3.87%
                              release
                              1.0.1
+r27e  f9deba9, release       ECO        +15.4        0            +35.1     +5.0   0         594     25 cells
+      1.1 ECO on r27's       sign-off   (sign-off)   (sign-off)   (sign-    FF               router  added, 0
+      database                                                    off)                               moved
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -110,7 +113,8 @@ func SS setup misses), rows r10 and r12 the flow's repair log after the
 tree (flow SDC, both corners), rows r11 and r15 the sign-off run's
 figures like r09, row r14 the flow's report at global routing, and
 row r17 the sign-off command's slack and routing checks alone, and
-rows r19 to r27 the sign-off run's figures like r09. DRC is
+rows r19 to r27e the sign-off run's figures like r09 (row r27e's
+markers are the router's, on release wires that the route kept). DRC is
 the detailed router's violation count after the pass named. Run r22's
 router put 82 signal nets on M8, which the sign-off command's routing
 check failed (its record, section 4). Run r06's
@@ -142,6 +146,7 @@ stopped in the same pass. Each row's record follows below.
 * ``r23_join_off_cut_points.rst``: the cut points of the release 1.1 ``JOIN_OFF`` gating, found and proven on run r23's final netlist
 * ``r24_clock_slew.rst``: clock slew at the write-clock leaves (run r24) and on a scan clock leg (runs r25 and r26)
 * ``r27_release_1_0_1.rst``: run r27, the clean ``make signoff`` of release 1.0.1, the same database as run r26's
+* ``r27_join_off_eco.rst``: the release 1.1 ECO on release 1.0.1's database, the cause of the first run's setup miss, routing only the change, and its sign-off
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),
 ``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``,

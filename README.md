@@ -54,22 +54,38 @@ layers that the block uses over the whole layout, so it does not follow
 the routing.
 
 Release 1.1, which adds a register bit that turns joins off, is being
-prepared as an ECO on the release database. Its patches to the RTL,
-testbench, models and documents are in `eco/`, and `make eco-tree`
-applies them to a copy of the tree. `make eco-probe-points` finds the
-nets that the bit gates in a final netlist and proves the result against
-the patched RTL (run r23's netlist: four inserted gates, none after the
-bank-word compare, `runs/r23_join_off_cut_points.rst`). Its sign-off
-configuration is `signoff/sanok_rcu_eco.toml`. On the patched copy its
-design, bench, coverage and mutant checks pass, and its equivalence, RTL
-and gate simulation checks pass on the patched RTL's resynthesis (`make
-eco-synth`). The ECO stage (`make join-off-eco`) was run on run r26's
-final database, the release candidate. The cut file was proven on its
-netlist, the 24 cells of the change were placed without moving a release
-cell, and the router finished with no violation. Setup at SS then missed
-by 35.2 ps on the decision paths of stage P and by 1.2 ps after the
-setup swaps, and the ECO database has not been signed off
-(`runs/join_off_trial.rst`).
+made as an ECO on the release 1.0.1 database and is not signed off. Its
+patches to the RTL, testbench, models and documents are in `eco/`, and
+`make eco-tree` applies them to a copy of the tree. `make
+eco-probe-points` finds the nets that the bit gates in the final netlist
+and proves the result against the patched RTL (four inserted gates, none
+after the bank-word compare). The ECO stage (`make join-off-eco`) places
+25 cells without moving a release cell, and `make eco-signoff-checks`
+runs the sign-off command with `signoff/sanok_rcu_eco.toml` and the
+project's scripts on the ECO database. `make signoff` now runs both
+after the release's checks. On release 1.0.1's database (run r27) the
+stage routed only the change and 9 release nets beside it (55.8 min),
+and every worst slack of the ECO database equals the release's, as the
+following table gives. Its router left one spacing marker against VDD
+on a rerouted ring clock net, which stopped the route step's own check,
+and the later steps were run by hand. The ECO's sign-off run passed
+every check but one goal: it counts 184 nets rerouted against at most
+100, which is listed in `signoff/pending`. The record is
+`runs/r27_join_off_eco.rst`.
+
+The release 1.1 figures below are from the ECO stage on run r27's
+database at f9deba9 and its sign-off run, against run r27's sign-off.
+
+| Figure | Release 1.0.1 (run r27) | Release 1.1 ECO |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 29 passed, failed: goals (nets rerouted) |
+| Setup at SS, functional | +15.4 ps | +15.4 ps, no setup repair needed |
+| Hold, functional and shift, SS / TT / FF | +28.8 / +18.7 / +5.0 ps | +28.8 / +18.7 / +5.0 ps |
+| Cells added, moved | none | 25 added, 0 moved |
+| Nets rerouted | none | 184 by the sign-off count (at most 100); the route step counted 32 existing nets with changed wires |
+| Core scan chains | 13 of 688, one of 687 | 14 of 688 |
+| Static IR drop, VDD / VSS | 1.174% / 1.456% | 1.174% / 1.456% |
+| Hold cells, by cause | 3.87% (340.9 um2), scan chains 246.6 um2 | 3.87% (340.9 of 8,813.2 um2): D2D ports 54.5, crossings 0, macro pins 9.8, scan chains 246.6 (with `hold_scan_join_off`), other outputs 10.0, other inputs 9.8, within one domain 10.2 um2 |
 
 ## Targets and results
 
@@ -146,14 +162,13 @@ records give the same figures.
   13,229 tree pins, and the scan clock legs 68.2 ps at 3 of 24 (runs r26
   and r27).
   It is listed in `signoff/pending` (`clock_slew_ss`).
-- Release 1.1: the patches in `eco/` are written and pass on a patched
-  copy (bench, coverage, mutants, models, and gate simulation of the
-  resynthesised netlist). The ECO stage on run r26's database was
-  routed with no violation, but setup at SS misses by 1.2 ps after the
-  setup swaps, its views were not written, and its sign-off (`make
-  eco-signoff-checks`) was not run. The router's later passes ripped up
-  some release nets as well as the new branches, and the nets rerouted
-  were not counted.
+- Release 1.1 is not signed off. Its ECO stage on release 1.0.1's
+  database keeps every slack of the release, but the route step's own
+  check fails on one router marker (M2 spacing against VDD) on a ring
+  clock net that the router moved, and the ECO's sign-off counts 184
+  nets rerouted against the goal of at most 100 (the route step counted
+  32), whose difference was not traced. No clean
+  `make signoff` that builds the release and the ECO has been run.
 
 ## RTL freeze
 
