@@ -236,7 +236,14 @@ them was not looked into, and the row stands in ``signoff/pending``.
 The release bench's twelve runs on the ECO netlist passed (bench 18 of
 18, gate simulation 24 of 24).
 
-OWN_SCRIPTS
+Every project script passed on the ECO database: the scan shift
+simulation (16 of 16 chains), the reset simulation of the patched RTL
+(6 of 6 outputs), the floorplan and scan check (6 of 6, every core chain
+688), the SLVT share (10.67% of cells), the hold cells (3.87% of the
+standard-cell area, 340.9 um2, scan chains 246.6 um2 with the new
+``hold_scan_join_off``), the clock-tree report (31 of 31 items) and the
+port timing of the ECO's views. ``make eco-signoff-checks`` then ended
+``make eco-signoff-checks: failed: signoff``, for the goal above.
 
 8 Not done
 ==========

@@ -70,8 +70,10 @@ following table gives. Its router left one spacing marker against VDD
 on a rerouted ring clock net, which stopped the route step's own check,
 and the later steps were run by hand. The ECO's sign-off run passed
 every check but one goal: it counts 184 nets rerouted against at most
-100, which is listed in `signoff/pending`. The record is
-`runs/r27_join_off_eco.rst`.
+100, which is listed in `signoff/pending`. Every project script passed
+on the ECO database (scan shift 16 of 16 chains, reset, floorplan and
+scan, SLVT share, hold cells, clock tree 31 of 31, port timing of the
+views). The record is `runs/r27_join_off_eco.rst`.
 
 The release 1.1 figures below are from the ECO stage on run r27's
 database at f9deba9 and its sign-off run, against run r27's sign-off.
