@@ -116,8 +116,8 @@ puts "Filler cells removed: $fillers"
 # Every net that is connected or disconnected inside the incremental
 # window loses its wires and gets a new global route. The window holds
 # the whole change except the flip-flop's clock and scan-enable pins,
-# whose nets have many loads and keep their wires. The router patches
-# their guides to the new pins.
+# whose nets have many loads. The route step removes those two nets'
+# wires and routes them whole from their guides.
 set wired [dict create]
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }

@@ -51,33 +51,25 @@ dict for {name kind} $changed {
 }
 set boxes [lsort -unique $boxes]
 
-set paths  [odb::dbWirePathItr]
-set path   [odb::dbWirePath]
-set piece  [odb::dbWirePathShape]
-set nearby [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $changed [$net getName]] || [$net isSpecial]} continue
-  $paths begin $wire
-  while {![dict exists $nearby [$net getName]] && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      if {[[$piece cget -layer] getName] ni {M1 M2}} continue
-      set shape [$piece cget -shape]
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} continue
-        dict set nearby [$net getName] 1
-        break
-      }
-      if {[dict exists $nearby [$net getName]]} break
-    }
-  }
-}
-
 # Wires before the route, to find the nets that it changes
 set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [wire_text $net] }
+}
+
+set nearby [dict create]
+dict for {name shapes} $before {
+  if {[dict exists $changed $name]} continue
+  foreach {layer sx0 sy0 sx1 sy1} $shapes {
+    if {$layer ni {M1 M2}} continue
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$sx1 < $x0 || $sx0 > $x1 || $sy1 < $y0 || $sy0 > $y1} continue
+      dict set nearby $name 1
+      break
+    }
+    if {[dict exists $nearby $name]} break
+  }
 }
 
 set cleared 0
@@ -123,15 +115,18 @@ orfs_write_db $::env(RESULTS_DIR)/5_5_routed.odb
 
 # Release nets whose wires the route changed
 set rerouted {}
+set elsewhere 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || [dict exists $changed $name] || ![dict exists $before $name]} continue
-  if {[wire_text $net] ne [dict get $before $name]} { lappend rerouted $name }
+  if {[wire_text $net] eq [dict get $before $name]} continue
+  lappend rerouted $name
+  if {![dict exists $nearby $name]} { incr elsewhere }
 }
 set record [open $::env(RESULTS_DIR)/eco_2_route_nets.txt a]
 foreach name [lsort $rerouted] { puts $record "rerouted $name" }
 close $record
-puts "Release nets rerouted: [llength $rerouted] ([llength [lsearch -all -inline -not [lmap name $rerouted {dict exists $nearby $name}] 1]] of them not beside the change)"
+puts "Release nets rerouted: [llength $rerouted] ($elsewhere of them not beside the change)"
 
 # Every marker left must lie on release wires that the route kept
 foreach name $rerouted { dict set changed $name rerouted }
