@@ -3,14 +3,10 @@
 # ----------------------------------------------------------------------
 
 # Only the nets of the change and the release nets beside its cells are
-# routed. The database still holds the release's guides of every net,
-# and with them the router's later passes ripped up release nets around
-# markers that it finds in the release's own wires (about 600 on M1 and
-# M2 on run r26's database, which the sign-off routing check passed).
-# The guides of every other net are therefore cleared, so the router
-# keeps their wires exactly, and the markers left at the end are checked
-# to lie on release nets whose wires the route kept. It reads the whole
-# block again, about 20 GB.
+# routed. The guides of every other net are cleared, so the router keeps
+# their wires, and the markers left at the end are checked to lie on
+# release nets whose wires the route kept. It reads the whole block
+# again, about 20 GB.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_1_netlist.odb eco_0_release.sdc
 source [file join $::env(DESIGN_DIR) join_off_queries.tcl]
@@ -72,6 +68,35 @@ dict for {name shapes} $before {
   }
 }
 
+# The router reads the kept wires of a net under a non-default rule
+# without their taper marks. It then takes the release's tapered clock
+# pin access for spacing faults against the rails (594 markers on run
+# r27's database, which the sign-off routing and DRC checks passed),
+# reroutes clock nets to clear them, and writes every such net back
+# without the marks. The release nets are therefore routed under the
+# default rule, which has the same widths, and each release net whose
+# path the route keeps gets its own wire back afterwards from a copy
+# held in a scratch child block.
+set release_wires [odb::dbBlock_create $block eco_release_wires]
+set copies [dict create]
+set rules  [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $changed $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create [odb::dbNet_create $release_wires $name]]
+    $copy append $wire
+    dict set copies $name $copy
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules $name $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Release wires copied: [dict size $copies]; non-default rules lifted for the route: [dict size $rules]"
+
 set cleared 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -111,18 +136,30 @@ if {![design_is_routed]} {
   error "join_off_route: nets are left unrouted"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_5_routed.odb
-
-# Release nets whose wires the route changed
+# Release nets whose wires the route changed, and the release wire back
+# on every other one
 set rerouted {}
 set elsewhere 0
+set restored 0
 foreach net [$block getNets] {
   set name [$net getName]
+  if {[dict exists $rules $name]} { $net setNonDefaultRule [dict get $rules $name] }
   if {[$net isSpecial] || [dict exists $changed $name] || ![dict exists $before $name]} continue
-  if {[wire_text $net] eq [dict get $before $name]} continue
-  lappend rerouted $name
-  if {![dict exists $nearby $name]} { incr elsewhere }
+  if {[wire_text $net] ne [dict get $before $name]} {
+    lappend rerouted $name
+    if {![dict exists $nearby $name]} { incr elsewhere }
+    continue
+  }
+  if {![dict exists $copies $name]} continue
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net] append [dict get $copies $name]
+  incr restored
 }
+odb::dbBlock_destroy $release_wires
+puts "Release wires put back: $restored"
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_routed.odb
+
 set record [open $::env(RESULTS_DIR)/eco_2_route_nets.txt a]
 foreach name [lsort $rerouted] { puts $record "rerouted $name" }
 close $record
