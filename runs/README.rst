@@ -100,6 +100,9 @@ r27   588d90a                sign-off   +15.4        0            +35.1     +5.0
 r27e  f9deba9, release       ECO        +15.4        0            +35.1     +5.0   0         594     25 cells
       1.1 ECO on r27's       sign-off   (sign-off)   (sign-off)   (sign-    FF               router  added, 0
       database                                                    off)                               moved
+r27f  5d7ba6e, release       ECO        +15.4        0            +35.1     +5.0   0         0       25 cells
+      1.1 ECO on r27e's      sign-off   (sign-off)   (sign-off)   (sign-    FF               router  added, 0
+      netlist                                                     off)                               moved
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -147,6 +150,7 @@ stopped in the same pass. Each row's record follows below.
 * ``r24_clock_slew.rst``: clock slew at the write-clock leaves (run r24) and on a scan clock leg (runs r25 and r26)
 * ``r27_release_1_0_1.rst``: run r27, the clean ``make signoff`` of release 1.0.1, the same database as run r26's
 * ``r27_join_off_eco.rst``: the release 1.1 ECO on release 1.0.1's database, the cause of the first run's setup miss, routing only the change, and its sign-off
+* ``r28_release_1_1.rst``: why the sign-off counted 184 rerouted nets, the route step that keeps release wires (run r27f), and run r28, the clean ``make signoff`` of release 1.0.1 and the release 1.1 ECO
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),
 ``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``,
