@@ -5,7 +5,7 @@ diff --git a/doc/integration.rst b/doc/integration.rst
 index 30fe73d..e2fd6eb 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -221,12 +221,29 @@ static input ``ring_node_id``. Packets pass through it with one
+@@ -220,12 +220,29 @@
  ``clk_ring`` cycle of delay. The packet format and the register map are in
  the interface specification, section 6.
  
@@ -36,7 +36,7 @@ index 30fe73d..e2fd6eb 100644
  
  ============================  ========  ================  =========================================
  ``scan_in`` / ``scan_out``    Domain    Flip-flops        Placement
-@@ -237,6 +254,16 @@ bits 2 to 15                  core      687 or 688 each   one horizontal band ea
+@@ -236,6 +253,16 @@
                                                            southernmost and bit 15 the northernmost
  ============================  ========  ================  =========================================
  
@@ -53,6 +53,19 @@ index 30fe73d..e2fd6eb 100644
  Each core chain runs east along the lower half of its band and back west
  along the upper half, so that both of its ends are at the west edge,
  beside the test pins. The link and ring chains run the same way over
+@@ -574,6 +601,12 @@
+ abstract as it is, since the abstract depends on the outline and the
+ pins only.
+ 
++Release 1.1's views are built by ``make join-off-eco`` from the ECO's
++final database into ``build/eco/views/``, one corner in each session,
++and its LEF and Liberty views are committed in ``views/eco/``. The ECO
++keeps the outline, the pins and their order, so its abstract equals
++release 1.0.1's.
++
+ 13 Known misses
+ ===============
+ 
 diff --git a/doc/interface.rst b/doc/interface.rst
 index 0acb227..43d91fd 100644
 --- a/doc/interface.rst
