@@ -537,10 +537,11 @@ each row, and "needs" marks a check that nothing so far provides.
      - minor
      - The lengths are given as the release 1.1 database's, the notes'
        views and figures as release 1.0's, and release 1.1's figures come
-       from its own sign-off run, which has not been made (integration
-       notes, sections 8 and 13).
-     - not yet covered: the sign-off run of the ECO database, with its
-       ``rebuilt`` check of the release 1.1 views
+       from its own sign-off run (integration notes, sections 8 and 13).
+     - Run r28's sign-off of the ECO database, whose ``rebuilt`` check
+       compared the release 1.1 views that it built with those
+       committed from run r27f, and its scan shift simulation (14 core
+       chains of 688)
    * - D11
      - An allocation decided in the access cycle of the write writes its
        entry after the bit is set, which "entries written before the bit

@@ -103,6 +103,11 @@ r27e  f9deba9, release       ECO        +15.4        0            +35.1     +5.0
 r27f  5d7ba6e, release       ECO        +15.4        0            +35.1     +5.0   0         0       25 cells
       1.1 ECO on r27e's      sign-off   (sign-off)   (sign-off)   (sign-    FF               router  added, 0
       netlist                                                     off)                               moved
+r28   2ead20f brought to   sign-off   +15.4        0            +35.1     +5.0   0         0       340.9 um2
+      dce94c2 (make          (release   (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
+      signoff), release      1.0.1 and                            off)                       0 DRC   3.87%; ECO
+      1.0.1 and 1.1          ECO)                                                                    25 added,
+                                                                                                     0 moved
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a

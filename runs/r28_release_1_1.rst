@@ -58,8 +58,9 @@ their rules.
 A release net that the router does move is routed under the default
 rule, so near the change a new wire can pass a clock wire at single
 spacing. The clock nets' spacing rule is a margin against coupling that
-no sign-off check measures. One clock net was moved in run r27f
-(section 3).
+no sign-off check measures. In run r27f no clock net was moved: the
+one clock net that the route step lists kept its shapes in another
+order (section 4).
 
 3 Trial on run r27's ECO netlist (run r27f)
 ============================================
@@ -142,3 +143,116 @@ order, so it counted them as rerouted and did not put their release
 wires back, although their shapes are the release's. The record check
 found every main figure within 2% of run r27e's rows. The release bench on the ECO
 netlist passed (bench 18 of 18).
+
+5 Run r28: clean make signoff of the release and the ECO
+========================================================
+
+Run r28 was ``make signoff NUM_CORES=8 ROUTE_CORES=12`` on a clean clone
+with an empty build folder. The clone was taken at 2ead20f, whose ECO
+route step was that of run r27e, and brought to dce94c2 while the
+release's part ran: to 5d7ba6e (the route step of section 2) during
+the tree step, and to 9a01ad2 (the views of run r27f and the removed
+pending row) and dce94c2 (a paragraph of the release 1.1 integration
+notes, in ``eco/join_off_doc.patch``) during detailed routing. The commits between change only the ECO's
+route step, the ECO's committed views, ``signoff/pending``, the patch
+and documents. The release's part reads none of them, and the ECO's
+part started after the last one.
+
+5.1 Release 1.0.1
+-----------------
+
+The release's part took 2 h 48 min, with detailed routing at 12
+threads in 64 min (peak 23.3 GB) while run r27f's sign-off and a CI run
+shared the machine. Its router went through the same marker counts as
+run r27's (20,145, 2,437, 1,635, 32, 0), and its global-route, routed
+and final databases and final netlist equal run r27's byte for byte.
+Its views equal run r27's too, apart from the date line of each SPEF
+file. The sign-off command ended::
+
+  PASS  rebuilt      4 of 4 items passed, 2 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS sanok_rcu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and every project script passed (``make signoff-checks: every check
+passed``), with hold cells at 3.869% of the standard-cell area
+(340.9 um2) and SLVT at 10.67% of cells, as in run r27.
+
+5.2 Release 1.1
+---------------
+
+The ECO's part took 63 min: the resynthesis of the patched copy, the
+cut points (five rounds of the proof, as in run r27e), the netlist step,
+the route step, the steps after it and the sign-off with the project's
+scripts. Its route step gave the same lines as run r27f's::
+
+  Release wires copied: 61630; non-default rules lifted for the route: 203
+  [INFO DRT-0199]   Number of violations = 181.
+  [INFO DRT-0199]   Number of violations = 14.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 0.
+  Detailed route: 18.7 min
+  Release wires put back: 61623
+  Release nets rerouted: 7 (0 of them not beside the change)
+  Router markers left: 0, on nets of the change or rerouted: 0
+
+The routed and final ECO databases, the final netlist, the abstract and
+the Liberty views equal run r27f's byte for byte, and the GDS and SPEF
+files apart from their dates. The sign-off command ended::
+
+  PASS  rebuilt      4 of 4 items passed, 1 s
+  PASS  frozen       4 of 4 items passed, 176 s
+  PASS  routing      5 of 5 items passed, 401 s
+  PASS  drc          3 of 3 items passed, 558 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS sanok_rcu_eco: 31 passed; not applicable: antenna, levels, faults
+
+with ``cells_added`` 25 (at most 40), ``cells_moved`` 0 and
+``nets_rerouted`` 53 (at most 100). The release bench on the ECO netlist
+passed (bench 18 of 18, gate simulation 24 of 24), and so did every
+project script on the ECO database: scan shift 16 of 16 chains (14
+core chains of 688), the reset simulation of the patched RTL, the
+floorplan and scan check 6 of 6, SLVT 10.67% of cells, hold cells
+3.869% of the standard-cell area (340.9 um2), the clock-tree report 31
+of 31 and the port timing of the ECO's views. The run ended::
+
+  make eco-signoff-checks: every check passed
+  make signoff: release and ECO signed off
+
+The table below compares the two releases in run r28, from the
+sign-off command's report.
+
+======================================  ===============  ===============
+Figure                                  Release 1.0.1    Release 1.1
+======================================  ===============  ===============
+Setup, functional, SS (ps)              +15.4            +15.4
+Setup, functional, TT (ps)              +194.0           +190.4
+Hold, functional, SS / TT / FF (ps)     +28.8 / +18.7    +28.8 / +18.7
+                                        / +5.0           / +5.0
+Hold, shift, SS / TT / FF (ps)          +28.8 / +18.7    +28.8 / +18.7
+                                        / +5.0           / +5.0
+Hold cells (um2, share)                 340.9, 3.869%    340.9, 3.869%
+Cells added, moved                      none             25, 0
+Nets rerouted                           none             53
+Static IR drop, VDD / VSS               1.174% / 1.456%  1.174% / 1.456%
+======================================  ===============  ===============
+
+The setup at TT falls by 3.6 ps on the release's worst path at TT, from
+the core reset synchroniser to the clock gate of slot 111, and the
+synchroniser's output now also drives the new reset buffer. The hold-cell area grows by 0.06 um2, the new flip-flop's one
+scan hold cell.
+
+6 Not done
+==========
+
+* The route step compares shapes in order, so two release nets that
+  the router wrote back in another order count as rerouted and keep
+  the router's copy (section 4). Comparing the shapes as a set would
+  put back their release wires. It was not changed, because run r28
+  was then already running with this step.
+* Run r28's clone was brought forward during the run (section 5), so
+  no single commit was checked out from the start of a run to its end.
+  The release's part is byte for byte that of run r27 at 588d90a.
+* The bench cases that the review of the change leaves open (rows D1,
+  D2, D6, D7, D9 and D11 of the design review) were not added.

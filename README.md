@@ -20,81 +20,92 @@ over the north half, slot table (blue) between and beside the rows,
 receive flip-flops (red) under the line-store channels and the other
 link registers (orange) beside `clk_d2d`.
 
-**Status: release 1.0.1 is signed off.** It is run r27, `make signoff
-NUM_CORES=8 ROUTE_CORES=12` on a clean clone of commit 588d90a with an
-empty build folder, which ended `SIGNOFF PASS sanok_rcu: 30 passed`
-(`rebuilt` 4 of 4 against the views committed in fa9bc54) and
-`make signoff: every check passed` for the project's own scripts, in
-2 h 57 min. Release 1.0.1 replaces release 1.0 (run r21, commit
-bbd3434). Its flow differs from release 1.0's in a global-route
-database rebuilt before detailed routing, so that a rebuild repeats the
-route, an abstract that obstructs the occupied layers whole, lighter
-write-clock leaves of the link tree (cdbf616) and a repeater on long
-scan clock legs (01e7a22), which fixed the clock-slew misses of runs
-r23 and r24. The record is `runs/r27_release_1_0_1.rst`.
+**Status: release 1.0.1 and release 1.1 are signed off.** Run r28,
+`make signoff NUM_CORES=8 ROUTE_CORES=12` on a clean clone with an
+empty build folder, built release 1.0.1 and the release 1.1 ECO on its
+database, and ended `make signoff: release and ECO signed off` in
+3 h 52 min. The clone was taken at 2ead20f and brought to dce94c2 while
+the release's part ran, before the ECO's part started. The commits
+between change only the ECO's route step, the ECO's committed views,
+the ECO's document patch and other documents, which the release's part
+does not read. The record is `runs/r28_release_1_1.rst`.
 
-The committed views in `views/` are release 1.0.1's. Run r27 wrote
-them equal, byte for byte, to those committed from run r26. The GDS,
-netlist, SPEF and SDC are built by `make views` from the final database
-and are not committed. `doc/integration.rst` gives the integration
-notes with the release's figures.
+| Release | Database | Sign-off (run r28) | Project scripts |
+|---|---|---|---|
+| 1.0.1 | `build/sanok_rcu/results/6_final.odb` | `SIGNOFF PASS sanok_rcu: 30 passed`, `rebuilt` 4 of 4 against the views committed in fa9bc54 | `make signoff-checks: every check passed` |
+| 1.1 | `build/eco/results/6_final.odb` | `SIGNOFF PASS sanok_rcu_eco: 31 passed`, `rebuilt` 4 of 4 against the views committed in 9a01ad2 (run r27f), 25 cells added, 0 moved, 53 nets rerouted | `make eco-signoff-checks: every check passed` |
+
+Release 1.0.1 was first signed off by run r27 (commit 588d90a). Run
+r28 built the same global-route, routed and final databases byte for
+byte, and the same views apart from the date line of each SPEF. Its
+release 1.1 databases and views also equal those of run r27f, which
+ran the same ECO stage on run r27's database, apart from the dates in
+the GDS and SPEF headers. Release 1.0.1 replaces release
+1.0 (run r21, commit bbd3434). Its flow differs from release 1.0's in a
+global-route database rebuilt before detailed routing, so that a
+rebuild repeats the route, an abstract that obstructs the occupied
+layers whole, lighter write-clock leaves of the link tree (cdbf616) and
+a repeater on long scan clock legs (01e7a22), which fixed the
+clock-slew misses of runs r23 and r24. Its record is
+`runs/r27_release_1_0_1.rst`.
+
+The committed views in `views/` are release 1.0.1's and those in
+`views/eco/` release 1.1's. The GDS, netlist, SPEF and SDC are built by
+`make views` and `make join-off-eco` from the final databases and are
+not committed. `doc/integration.rst` gives the integration notes with
+release 1.0.1's figures, and the release 1.1 patch adds the new
+register and its scan chain to them.
 
 A clean run repeats the release exactly. Two clean runs of release 1.0
 routed differently (runs r20 and r21), because the detailed router takes
 nets in database order and the tree step numbers the nets that it
 creates in an order that varies from run to run. `make grt` rebuilds the
 global-route database from its DEF before detailed routing, so the
-router always reads one order. Runs r26 and r27 had different tree-step
-databases and the same global-route database, and their routed and
-final databases and views came out the same byte for byte, under
-different loads of the machine (record r22 gives the earlier pairs).
-Detailed routing is pinned to 12 threads and every other stage to 8.
-Other thread counts were not tried. The LEF abstract obstructs the
-layers that the block uses over the whole layout, so it does not follow
-the routing.
+router always reads one order. Runs r26, r27 and r28 had different
+tree-step databases and the same global-route database, and their
+routed and final databases and views came out the same byte for byte,
+under different loads of the machine (record r22 gives the earlier
+pairs). Detailed routing is pinned to 12 threads, the ECO's route to 8,
+and every other stage to 8. Other thread counts were not tried. The LEF
+abstract obstructs the layers that the block uses over the whole
+layout, so it does not follow the routing.
 
-Release 1.1, which adds a register bit that turns joins off, is being
-made as an ECO on the release 1.0.1 database and is not signed off. Its
-patches to the RTL, testbench, models and documents are in `eco/`, and
-`make eco-tree` applies them to a copy of the tree. `make
-eco-probe-points` finds the nets that the bit gates in the final netlist
-and proves the result against the patched RTL (four inserted gates, none
-after the bank-word compare). The ECO stage (`make join-off-eco`) places
-25 cells without moving a release cell, and `make eco-signoff-checks`
-runs the sign-off command with `signoff/sanok_rcu_eco.toml` and the
-project's scripts on the ECO database. `make signoff` now runs both
-after the release's checks. On release 1.0.1's database (run r27) the
-stage routed only the change and 9 release nets beside it (55.8 min),
-and every worst slack of the ECO database equals the release's, as the
-following table gives. Its router left one spacing marker against VDD
-on a rerouted ring clock net, which stopped the route step's own check,
-and the later steps were run by hand. The ECO's sign-off run passed
-every check but one goal: it counts 184 nets rerouted against at most
-100, which is listed in `signoff/pending`. Every project script passed
-on the ECO database (scan shift 16 of 16 chains, reset, floorplan and
-scan, SLVT share, hold cells, clock tree 31 of 31, port timing of the
-views). The record is `runs/r27_join_off_eco.rst`.
+Release 1.1 adds the `CONTROL` register at address 0x04, whose bit
+`JOIN_OFF` turns joins off. It is a functional ECO on release 1.0.1's
+routed database, and the release's RTL, scripts and database are left
+as they are. Its patches to the RTL, testbench, models and documents
+are in `eco/`, and `make eco-tree` applies them to a copy of the tree.
+`make eco-probe-points` finds the nets that the bit gates in the final
+netlist and proves the result against the patched RTL (four inserted
+gates, none after the bank-word compare). `make join-off-eco` adds 25
+cells in free sites without moving a release cell, stitches the new
+flip-flop into the core chain of 687 so that every core chain holds
+688, and routes only the change and the release nets beside its cells,
+keeping every other net's wires. `make eco-signoff-checks` runs the
+sign-off command with `signoff/sanok_rcu_eco.toml` and every project
+script on the ECO database. The table below gives run r28's figures of
+both releases, from the sign-off command and the project's scripts.
 
-The release 1.1 figures below are from the ECO stage on run r27's
-database at f9deba9 and its sign-off run, against run r27's sign-off.
-
-| Figure | Release 1.0.1 (run r27) | Release 1.1 ECO |
+| Figure | Release 1.0.1 | Release 1.1 |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 29 passed, failed: goals (nets rerouted) |
 | Setup at SS, functional | +15.4 ps | +15.4 ps, no setup repair needed |
-| Hold, functional and shift, SS / TT / FF | +28.8 / +18.7 / +5.0 ps | +28.8 / +18.7 / +5.0 ps |
+| Setup at TT, functional | +194.0 ps | +190.4 ps (core reset synchroniser to a slot gate) |
+| Hold, functional, SS / TT / FF | +28.8 / +18.7 / +5.0 ps | +28.8 / +18.7 / +5.0 ps |
+| Hold, shift, SS / TT / FF | +28.8 / +18.7 / +5.0 ps | +28.8 / +18.7 / +5.0 ps |
+| Hold cells, by cause | 3.87% (340.9 of 8,810.7 um2): D2D ports 54.5, crossings 0, macro pins 9.8, scan chains 246.6, other outputs 10.0, other inputs 9.8, within one domain 10.2 um2 | 3.87% (340.9 of 8,813.2 um2): the same by cause, scan chains 246.6 um2 with one cell more (`hold_scan_join_off`) |
 | Cells added, moved | none | 25 added, 0 moved |
-| Nets rerouted | none | 184 by the sign-off count (at most 100); the route step counted 32 existing nets with changed wires |
+| Nets rerouted | none | 53 by the sign-off count (at most 100): 25 new nets, 23 rewired, 5 release nets moved by the router |
+| Detailed route | 64 min at 12 threads, 0 markers | 18.7 min at 8 threads, 0 markers |
 | Core scan chains | 13 of 688, one of 687 | 14 of 688 |
 | Static IR drop, VDD / VSS | 1.174% / 1.456% | 1.174% / 1.456% |
-| Hold cells, by cause | 3.87% (340.9 um2), scan chains 246.6 um2 | 3.87% (340.9 of 8,813.2 um2): D2D ports 54.5, crossings 0, macro pins 9.8, scan chains 246.6 (with `hold_scan_join_off`), other outputs 10.0, other inputs 9.8, within one domain 10.2 um2 |
 
 ## Targets and results
 
 Each figure names the run it comes from (see `runs/README.rst`). All
 are release 1.0.1's, from run r27 at 588d90a, unless the row says
-otherwise. Run r26 (01e7a22) gave the same final database, so its
-records give the same figures.
+otherwise. Runs r26 (01e7a22) and r28 gave the same final database, so
+their records give the same figures. Release 1.1's are in the table
+above.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -164,13 +175,24 @@ records give the same figures.
   13,229 tree pins, and the scan clock legs 68.2 ps at 3 of 24 (runs r26
   and r27).
   It is listed in `signoff/pending` (`clock_slew_ss`).
-- Release 1.1 is not signed off. Its ECO stage on release 1.0.1's
-  database keeps every slack of the release, but the route step's own
-  check fails on one router marker (M2 spacing against VDD) on a ring
-  clock net that the router moved, and the ECO's sign-off counts 184
-  nets rerouted against the goal of at most 100 (the route step counted
-  32), whose difference was not traced. No clean
-  `make signoff` that builds the release and the ECO has been run.
+- The ECO's route step compares each release net's wire shapes in
+  order, so two nets that the router wrote back with the release's
+  shapes in another order (`_32263_` and a ring node clock leaf) count
+  as rerouted and keep the router's copy (record r28, section 4).
+- A release net that the ECO's router moves is routed under the default
+  rule, so near the change a new wire can pass a clock wire at single
+  spacing. In runs r27f and r28 no clock net was moved: the one clock
+  leaf that the route step lists kept its shapes.
+- The review of the release 1.1 change leaves bench cases open (rows D1,
+  D2, D6, D7, D9 and D11 of `doc/design_review.rst`): writes of
+  `CONTROL` during a `STATUS` read, a core reset or a ring reset, a
+  check of the stated window bounds in flowing traffic, a rate with the
+  bit set, the new flip-flop in the four-state reset simulation, a link
+  reset around a request decided with the bit set, and an allocation
+  in the access cycle of the write.
+- `make signoff` builds the ECO's patched copy of the tree again for
+  each ECO target that needs it, and no ECO script runs in CI, since
+  each needs a routed database.
 
 ## RTL freeze
 
@@ -233,14 +255,16 @@ KLayout's Python module, all as installed on the machine, and rumur
 | `make eco-synth` | the patched copy synthesised with the release's settings into `build/eco/synth`, for the ECO's equivalence check |
 | `make eco-design` | the patched copy's design description in `build/eco/design.json`, with its paths led into the copy and the three release 1.1 runs in place of three release runs |
 | `make join-off-eco` | the release 1.1 ECO stage on the release's final database in `build/sanok_rcu/results`: cut points from its netlist, netlist change and placement, detailed route of the new branches, extraction, timing, setup swaps, fill, the flow SDC on the ECO netlist, final stage with GDS, views and checks, into `build/eco`; each step is also a target of its own (`join-off-netlist`, `join-off-route` and so on) |
-| `make eco-signoff-checks` | `signoff run signoff/sanok_rcu_eco.toml` and the own checks on the ECO database `build/eco/results/6_final.odb`, with the reset simulation on the patched RTL; it is not part of `make signoff` yet |
+| `make eco-signoff-checks` | `signoff run signoff/sanok_rcu_eco.toml` and the own checks on the ECO database `build/eco/results/6_final.odb`, with the reset simulation on the patched RTL |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks: scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, insertion delay, skew and clock slew at every tree pin at SS, TT and FF in both modes, and the views' port timing against flat timing; it fails at the end if any of them failed |
+| `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks (`make signoff-checks`): scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, insertion delay, skew and clock slew at every tree pin at SS, TT and FF in both modes, and the views' port timing against flat timing; then the release 1.1 resynthesis, ECO stage and its checks (`make eco-synth join-off-eco eco-signoff-checks`); it fails at the end if any of them failed, and names which |
 
-Run r23's `make signoff` took 2 hours 37 minutes at 8 threads, the sign-off
-command and the own checks included, with detailed routing at 12
-threads (58 minutes and 23.6 GB at most), while other jobs loaded the
-machine. CI ran for 17 to 40 minutes at 3 to 8 threads.
+Run r28's `make signoff` took 3 hours 52 minutes at 8 threads: 2 h 48 min
+for release 1.0.1 with its sign-off and checks, with detailed routing at
+12 threads (64 minutes and 23.3 GB at most), and 63 min for the release
+1.1 resynthesis, ECO stage, sign-off and checks, while other jobs
+loaded the machine for its first two hours. CI ran for 17 to 40 minutes
+at 3 to 8 threads.
 
 ## Documents
 
