@@ -34,11 +34,11 @@ not change, so it did not see them.
 The router's 594 remaining markers were all metal spacing on M1 and M2,
 each between one of those clock nets and VDD, VSS or a cell, at the
 tapered pin access of the release's wires. The router thus applied the
-rule's double spacing where the release's wires use the default one,
-and in its worker regions it rerouted clock nets to clear those
-markers. ``clknet_0_ring_clk``, whose marker stopped the step, was one
-of them. The sign-off routing and DRC checks, which judge the layout's
-real rules, passed at every marker.
+rule's double spacing where the release's wires use the default one.
+Three of the nine release nets that it rerouted are such clock nets
+(``clknet_0_ring_clk``, whose marker stopped the step, ``u_csr.ack_clk``
+and ``u_probe.held_clk``). The sign-off routing and DRC checks, which
+judge the layout's real rules, passed at every marker.
 
 2 Change to the route step
 ==========================
@@ -62,8 +62,8 @@ no sign-off check measures. In run r27f no clock net was moved: the
 one clock net that the route step lists kept its shapes in another
 order (section 4).
 
-3 Trial on run r27's ECO netlist (run r27f)
-============================================
+3 Trial on run r27e's ECO netlist (run r27f)
+=============================================
 
 The route step of 5d7ba6e ran on run r27e's ECO netlist at 8 threads::
 
@@ -112,7 +112,8 @@ of setup and 40.4 ps of hold (``eco_timing_final.rpt``)::
   final    FF  shift  setup   2922.6 ps (   0 below 15 ps)  hold      5.0 ps (   0 below 0 ps)  new cells: setup 6509.8, hold 40.4
 
 The abstract equals run r27e's. The Liberty views differ from run
-r27e's in the fifth digit of some arcs, and they replace those in
+r27e's on about 3,000 of 24,480 lines each, by at most 1.81, 1.30 and
+0.90 in the library's units at SS, TT and FF, and they replace those in
 ``views/eco``.
 
 4 Sign-off of the trial
@@ -141,8 +142,8 @@ plus the 28 existing nets whose DEF segments differ as a set. Two more,
 in the order of their segments. The route step compares shapes in
 order, so it counted them as rerouted and did not put their release
 wires back, although their shapes are the release's. The record check
-found every main figure within 2% of run r27e's rows. The release bench on the ECO
-netlist passed (bench 18 of 18).
+found every main figure within 2% of run r27e's rows. The release
+bench on the ECO netlist passed (bench 18 of 18).
 
 5 Run r28: clean make signoff of the release and the ECO
 ========================================================
@@ -153,10 +154,11 @@ route step was that of run r27e, and brought to dce94c2 while the
 release's part ran: to 5d7ba6e (the route step of section 2) during
 the tree step, and to 9a01ad2 (the views of run r27f and the removed
 pending row) and dce94c2 (a paragraph of the release 1.1 integration
-notes, in ``eco/join_off_doc.patch``) during detailed routing. The commits between change only the ECO's
-route step, the ECO's committed views, ``signoff/pending``, the patch
-and documents. The release's part reads none of them, and the ECO's
-part started after the last one.
+notes, in ``eco/join_off_doc.patch``) during detailed routing. The
+commits between change only the ECO's route step, the ECO's committed
+views, the ECO's row in ``signoff/pending``, the patch and documents.
+None of them changes what the release's part builds or checks, and the
+ECO's part started after the last one.
 
 5.1 Release 1.0.1
 -----------------
@@ -221,7 +223,8 @@ of 31 and the port timing of the ECO's views. The run ended::
   make signoff: release and ECO signed off
 
 The table below compares the two releases in run r28, from the
-sign-off command's report.
+sign-off command's report and, for the hold cells, the hold-cell
+report.
 
 ======================================  ===============  ===============
 Figure                                  Release 1.0.1    Release 1.1
@@ -240,8 +243,9 @@ Static IR drop, VDD / VSS               1.174% / 1.456%  1.174% / 1.456%
 
 The setup at TT falls by 3.6 ps on the release's worst path at TT, from
 the core reset synchroniser to the clock gate of slot 111, and the
-synchroniser's output now also drives the new reset buffer. The hold-cell area grows by 0.06 um2, the new flip-flop's one
-scan hold cell.
+synchroniser's output now also drives the new reset buffer. The
+hold-cell area grows by 0.06 um2, the new flip-flop's one scan hold
+cell.
 
 6 Not done
 ==========
@@ -253,6 +257,7 @@ scan hold cell.
   was then already running with this step.
 * Run r28's clone was brought forward during the run (section 5), so
   no single commit was checked out from the start of a run to its end.
-  The release's part is byte for byte that of run r27 at 588d90a.
+  The release's databases and views are byte for byte those of run
+  r27 at 588d90a.
 * The bench cases that the review of the change leaves open (rows D1,
   D2, D6, D7, D9 and D11 of the design review) were not added.

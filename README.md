@@ -27,8 +27,9 @@ database, and ended `make signoff: release and ECO signed off` in
 3 h 52 min. The clone was taken at 2ead20f and brought to dce94c2 while
 the release's part ran, before the ECO's part started. The commits
 between change only the ECO's route step, the ECO's committed views,
-the ECO's document patch and other documents, which the release's part
-does not read. The record is `runs/r28_release_1_1.rst`.
+the ECO's pending row and document patch, and other documents, so none
+changes what the release's part builds or checks. The record is
+`runs/r28_release_1_1.rst`.
 
 | Release | Database | Sign-off (run r28) | Project scripts |
 |---|---|---|---|
