@@ -29,7 +29,7 @@ the release's part ran, before the ECO's part started. The commits
 between change only the ECO's route step, the ECO's committed views,
 the ECO's pending row and document patch, and other documents, so none
 changes what the release's part builds or checks. The record is
-`runs/r28_release_1_1.rst`.
+`runs/r28_release_1_1.rst`, and the table below gives both verdicts.
 
 | Release | Database | Sign-off (run r28) | Project scripts |
 |---|---|---|---|
