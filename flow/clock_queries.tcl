@@ -245,26 +245,54 @@ proc collect_sinks {net sinks_name buffers_name} {
 # the next stronger cell. A BUFx24 that is still over gets a copy on its
 # own input net, and its loads are halved across the longer side between
 # the two, so that every load keeps its depth in the tree.
+# Under the slew rule of the tree (CLOCK_TREE_RULE slew) the driver's own
+# output pin counts as well, because a macro clock pin's library measures
+# slew from 20 to 80% and reads a quarter lower than the driver. Clock
+# gates then climb their own ladder, and the size that a gate reaches is
+# kept in clock_gate_floor, below which the arrival sizing must not go.
 proc clock_drivers_against_slew {limit} {
   set block [ord::get_db_block]
   set buffer_sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  set slew_rule [expr {$::env(CLOCK_TREE_RULE) eq "slew"}]
+  set gate_sizes {}
+  if {$slew_rule} {
+    set gate_sizes {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
+                    ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  }
   for {set round 0} {$round < 6} {incr round} {
     set upsized 0
     set copies 0
+    set unmet 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
       set output [net_driver $net]
       if {$output eq "NULL"} continue
       set driver [$output getInst]
-      set index [lsearch $buffer_sizes [[$driver getMaster] getName]]
-      if {$index < 0} continue
+      set master [[$driver getMaster] getName]
+      set index [lsearch $buffer_sizes $master]
+      set gate_index [lsearch $gate_sizes $master]
+      if {$index < 0 && $gate_index < 0} continue
       set loads [input_loads $net]
       set worst 0.0
-      foreach iterm $loads {
+      set judged $loads
+      if {$slew_rule} { lappend judged $output }
+      foreach iterm $judged {
         set slew [pin_slew $iterm]
         if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
       }
       if {$worst <= $limit} continue
+      if {$gate_index >= 0} {
+        if {$gate_index == [llength $gate_sizes] - 1} {
+          puts [format "Clock gate %s (%s) stays at %.1f ps" [$driver getName] $master $worst]
+          incr unmet
+          continue
+        }
+        set stronger [lindex $gate_sizes [expr {$gate_index + 1}]]
+        $driver swapMaster [[ord::get_db] findMaster $stronger]
+        set ::clock_gate_floor([$driver getName]) $stronger
+        incr upsized
+        continue
+      }
       if {$index < [llength $buffer_sizes] - 1} {
         $driver swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index + 1}]]]
         # A fixed cell grows over its fixed neighbours unless it is set
@@ -306,7 +334,7 @@ proc clock_drivers_against_slew {limit} {
       }
       incr copies
     }
-    puts "Clock drivers against slew, round $round: $upsized buffers upsized, $copies copied"
+    puts "Clock drivers against slew, round $round: $upsized drivers upsized, $copies copied, $unmet gates at their largest size"
     if {!$upsized && !$copies} break
     if {$copies} { detailed_placement }
     estimate_parasitics -placement

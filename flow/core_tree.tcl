@@ -277,6 +277,9 @@ for {set round 0} {$round < 3} {incr round} {
     set index [lsearch $gate_sizes $master]
     if {$index < 0} { set index [expr {[string match ICGx1* $master] ? 0 : 2}] }
     set weakest [expr {[llength $group_arrivals($gate)] > $small_group ? 1 : 0}]
+    if {[info exists ::clock_gate_floor([$gate getName])]} {
+      set weakest [expr {max($weakest, [lsearch $gate_sizes $::clock_gate_floor([$gate getName])])}]
+    }
     set offset [expr {[mean $group_arrivals($gate)] - $mean_arrival}]
     if {$offset < -$size_band && $index > $weakest} {
       $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$index - 1}]]]
@@ -290,6 +293,7 @@ for {set round 0} {$round < 3} {incr round} {
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $resized]
   if {!$resized} break
   estimate_parasitics -placement
+  if {$::env(CLOCK_TREE_RULE) eq "slew"} { clock_drivers_against_slew 50.0 }
 }
 
 # ----------------------------------------------------------------------

@@ -40,6 +40,11 @@ source [file join $flow_dir core_tree.tcl]
 # already (link_tree.tcl).
 set core_lead    20.0
 set macro_buffer BUFx4f_ASAP7_75t_L
+
+# A BUFx4f reads 84 ps at its output at SS into the 25 fF clock pin
+# (run r28). Under the slew rule a BUFx12f takes the pin, which its SS
+# table gives 34 ps.
+if {$::env(CLOCK_TREE_RULE) eq "slew"} { set macro_buffer BUFx12f_ASAP7_75t_L }
 set macro_buffer_master [[ord::get_db] findMaster $macro_buffer]
 set pin_offset   [expr {round(3.0 * $dbu)}]
 
@@ -231,6 +236,21 @@ set hold_margin [expr {double($::env(HOLD_SLACK_MARGIN))}]
 # of 68 and 70 um to the ring and core multiplexers read 27.0 and 38.2 ps.
 set scan_leg_length 80.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# Under the slew rule scan_clk drives one buffer beside its port. The
+# port's driving cell (a BUFx4 in both SDCs) took the root buffer and its
+# two copies, 13 fF over 51 um, to 68.2 ps at SS in run r28.
+if {$::env(CLOCK_TREE_RULE) eq "slew"} {
+  set port [[ord::get_db_block] findBTerm scan_clk]
+  set loads [input_loads [$port getNet]]
+  if {[llength $loads] > 1} {
+    set port_buffer [buffer_loads $loads BUFx12f_ASAP7_75t_SL scan_port_buffer_]
+    set box [$port getBBox]
+    $port_buffer setLocation [$box xMin] [$box yMin]
+    detailed_placement
+    puts "Scan clock port: [llength $loads] loads behind [$port_buffer getName]"
+  }
+}
 set leg_nets [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
 set repeaters 0
 while {[llength $leg_nets]} {
