@@ -22,7 +22,6 @@ SKEW_LIMIT        = 80.0
 LINK_SS_LIMIT     = 150.0
 MACRO_EARLY_LIMIT = 35.0
 CLOCK_SLEW_LIMIT  = 60.0
-CLOCK_SLEW_CORNER = "TT"
 JUDGED_TREES      = ("core", "link")
 
 TREES = {"core": "clk_core", "link": "clk_d2d", "ring": "clk_ring"}
@@ -326,6 +325,53 @@ def measure(args, result):
                 latencies[name][key] = (value, edge, kind)
 
     timing = openroad.Timing(design)
+    scene = timing.cmdCorner()
+    microns = block.getDbUnitsPerMicron()
+
+    # Nets with a pin over the lowest slew limit that any tree can have
+    threshold = min([CLOCK_SLEW_LIMIT] + [value for value, clocks in result["clock_path_limits"]])
+
+    def over_nets(slews, scan_leg):
+        nets = {}
+        for name, slew in slews:
+            if slew <= threshold:
+                continue
+            inst_name, pin_name = name.rsplit("/", 1)
+            net = block.findInst(inst_name).findITerm(pin_name).getNet()
+            entry = nets.get(net.getName())
+            if entry is None:
+                drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+                ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+                loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+                if drivers:
+                    driver = drivers[0].getInst()
+                    driver_name, cell = driver.getName(), driver.getMaster().getName()
+                else:
+                    driver_name, cell = (ports[0].getName() if ports else "none"), "port"
+                load_cells = [iterm.getInst().getMaster().getName() for iterm in loads]
+                if scan_leg:
+                    kind = "scan leg"
+                elif driver_name.startswith("clock_macro_"):
+                    kind = "macro clock buffer"
+                elif GATE.match(cell):
+                    kind = "clock gate"
+                elif BUFFER.match(cell) and load_cells and all(BUFFER.match(load) for load in load_cells):
+                    kind = "trunk buffer"
+                elif BUFFER.match(cell):
+                    kind = "leaf buffer"
+                else:
+                    kind = "other"
+                wire = net.getWire()
+                entry = nets[net.getName()] = {
+                    "net": net.getName(), "driver": driver_name, "cell": cell, "kind": kind,
+                    "loads": len(loads) + len(net.getBTerms()) - len(ports),
+                    "capacitance": timing.getNetCap(net, scene, timing.Max) * 1e15,
+                    "length": wire.getLength() / microns if wire is not None else None,
+                    "worst": slew, "pin": name}
+            elif slew > entry["worst"]:
+                entry.update(worst=slew, pin=name)
+        return list(nets.values())
+
     out_trees = {}
     for tree_name, tree in trees.items():
         if tree is None:
@@ -347,13 +393,13 @@ def measure(args, result):
         if bare:
             result["problems"].append(f"{tree_name} tree: {len(bare)} drivers have no parasitics, e.g. {bare[0]}")
         out_trees[tree_name] = {"port": tree["port"], "clock": clock, "sinks": sinks, "slews": slews,
-                                "stray": tree["stray"], "cells": tree["cells"]}
+                                "stray": tree["stray"], "cells": tree["cells"], "over_nets": over_nets(slews, False)}
     if mode == "shift":
         if not scan_pins:
             result["problems"].append("the scan_clk port reaches no clock multiplexer")
-        out_trees["scan"] = {"port": "scan_clk", "clock": "scan_clk", "slews": [
-            [name, timing.getPinSlew(block.findInst(name.rsplit("/", 1)[0]).findITerm(name.rsplit("/", 1)[1]), timing.Max) * 1e12]
-            for name in scan_pins]}
+        slews = [[name, timing.getPinSlew(block.findInst(name.rsplit("/", 1)[0]).findITerm(name.rsplit("/", 1)[1]), timing.Max) * 1e12]
+                 for name in scan_pins]
+        out_trees["scan"] = {"port": "scan_clk", "clock": "scan_clk", "slews": slews, "over_nets": over_nets(slews, True)}
     result["trees"] = out_trees
     result["clocks"] = tcl("join [lmap clock [all_clocks] {get_name $clock}]").split()
 
@@ -395,6 +441,10 @@ def judge(results, args):
     report.add("")
 
     # Session failures
+    for mode in ("func", "shift"):
+        for corner in CORNERS:
+            if (mode, corner) not in results:
+                report.item(False, f"{mode} {corner}: no session was run, so its trees are not judged")
     for key in sorted(results):
         for problem in results[key]["problems"]:
             report.item(False, f"{key[0]} {key[1]}: {problem}")
@@ -403,6 +453,7 @@ def judge(results, args):
     rows = []
     macro_rows = []
     slew_rows = []
+    net_rows = []
     for key in sorted(results, key=lambda k: (k[0] != "func", k[0], CORNERS.index(k[1]))):
         mode, corner = key
         result = results[key]
@@ -478,48 +529,45 @@ def judge(results, args):
                                 f"{label}: latest line-store write clock {max(write_late):.1f} ps, earliest of "
                                 f"{len(receive_late)} receive flip-flops {min(receive_late):.1f} ps")
 
-    # Clock slew at every tree pin: the specification's limit at TT, and
-    # any SDC clock-path limit at every corner
+    # Clock slew at every tree pin, at every corner in both modes, against
+    # the specification's limit or a stricter SDC clock-path limit
     for key in sorted(results, key=lambda k: (k[0] != "func", k[0], CORNERS.index(k[1]))):
         mode, corner = key
         result = results[key]
         if result["problems"]:
             continue
         for tree_name in ("core", "link", "ring", "scan"):
-            tree = result["trees"].get(tree_name)
-            if tree is None or not tree["slews"]:
+            if tree_name == "scan" and mode == "func":
                 continue
+            tree = result["trees"].get(tree_name)
             label = f"{mode} {corner} {tree_name}"
-            limits = []
-            if corner == CLOCK_SLEW_CORNER:
-                limits.append((CLOCK_SLEW_LIMIT, f"limit {CLOCK_SLEW_LIMIT:g} at {CLOCK_SLEW_CORNER}"))
+            if tree is None or not tree["slews"]:
+                report.item(False, f"{label}: no clock slew was read")
+                continue
+            limit, text = CLOCK_SLEW_LIMIT, f"limit {CLOCK_SLEW_LIMIT:g}"
             for value, clocks in result["clock_path_limits"]:
                 # A limit set on the design rather than on clocks covers every clock
-                if tree["clock"] in clocks or not any(name in result["clocks"] for name in clocks):
-                    limits.append((value, f"SDC clock-path limit {value:g}"))
+                applies = tree["clock"] in clocks or not any(name in result["clocks"] for name in clocks)
+                if applies and value < limit:
+                    limit, text = value, f"SDC clock-path limit {value:g}"
             worst = max(tree["slews"], key=lambda entry: entry[1])
             slew_rows.append((mode, corner, tree_name, len(tree["slews"]), worst[1],
                               sum(slew > CLOCK_SLEW_LIMIT for name, slew in tree["slews"])))
             # Register and macro clock pins alone, as sign-off counts them
             sink_pins = {sink["pin"] for sink in tree.get("sinks", [])}
             clock_pins = [entry for entry in tree["slews"] if entry[0] in sink_pins]
-            for value, text in limits:
-                over = [(name, slew) for name, slew in tree["slews"] if slew > value]
-                if clock_pins:
-                    latest = max(clock_pins, key=lambda entry: entry[1])
-                    text += (f"; clock pins worst {latest[1]:.1f} ps at {latest[0]}, "
-                             f"{sum(slew > value for name, slew in clock_pins)} of {len(clock_pins)} over")
-                report.item(not over, f"{label}: clock slew at {len(tree['slews'])} tree pins, worst {worst[1]:.1f} ps "
-                            f"at {worst[0]}, {text}" + (f"; {len(over)} tree pins over" if over else ""))
-                for name, slew in sorted(over, key=lambda entry: -entry[1])[:5]:
-                    report.add(f"      {name.replace(chr(92), '')} {slew:.1f} ps")
-
-    measured = [result for result in results.values() if not result["problems"]]
-    if measured and not any(result.get("clock_path_limits") for result in measured):
-        report.add(f"note: no SDC read sets set_max_transition -clock_path, so clock slew is judged at "
-                   f"{CLOCK_SLEW_CORNER} only, and read at the other corners")
-    if measured and not any(key[1] == CLOCK_SLEW_CORNER for key, result in results.items() if not result["problems"]):
-        report.item(False, f"clock slew: no session at {CLOCK_SLEW_CORNER} was measured")
+            over = [(name, slew) for name, slew in tree["slews"] if slew > limit]
+            if clock_pins:
+                latest = max(clock_pins, key=lambda entry: entry[1])
+                text += (f"; clock pins worst {latest[1]:.1f} ps at {latest[0]}, "
+                         f"{sum(slew > limit for name, slew in clock_pins)} of {len(clock_pins)} over")
+            report.item(not over, f"{label}: clock slew at {len(tree['slews'])} tree pins, worst {worst[1]:.1f} ps "
+                        f"at {worst[0]}, {text}" + (f"; {len(over)} tree pins over" if over else ""))
+            for name, slew in sorted(over, key=lambda entry: -entry[1])[:5]:
+                report.add(f"      {name.replace(chr(92), '')} {slew:.1f} ps")
+            if corner == "SS" and (mode == "func" or tree_name == "scan"):
+                net_rows += [dict(entry, tree=tree_name) for entry in tree.get("over_nets", [])
+                             if entry["worst"] > limit]
 
     # Tables
     report.add("")
@@ -538,6 +586,26 @@ def judge(results, args):
         report.add(f"  {'Mode':<5} {'Corner':<6} {'Tree':<4} {'Pins':>6} {'Worst':>7} {'Over ' + format(CLOCK_SLEW_LIMIT, 'g'):>8}")
         for row in slew_rows:
             report.add(f"  {row[0]:<5} {row[1]:<6} {row[2]:<4} {row[3]:>6} {row[4]:>7.1f} {row[5]:>8}")
+    if net_rows:
+        net_rows.sort(key=lambda row: -row["worst"])
+        report.add("")
+        report.add("Nets with a tree pin over the slew limit at SS (functional mode, and the scan legs in shift mode)")
+        report.add("are listed below by worst slew. The load is pin plus wire capacitance as timed, and the wire is")
+        report.add("the net's routed length in the database:")
+        report.add("")
+        report.add(f"  {'Tree':<4} {'Driver':<56} {'Cell':<20} {'Loads':>5} {'Load fF':>8} {'Wire um':>8} {'Worst':>6}  Worst pin")
+        for row in net_rows:
+            length = f"{row['length']:.1f}" if row["length"] is not None else "none"
+            report.add(f"  {row['tree']:<4} {row['driver'].replace(chr(92), ''):<56} {row['cell']:<20} {row['loads']:>5} "
+                       f"{row['capacitance']:>8.1f} {length:>8} {row['worst']:>6.1f}  {row['pin'].replace(chr(92), '')}")
+        report.add("")
+        report.add("The same nets are counted below by the kind of driver:")
+        report.add("")
+        kinds = collections.Counter(row["kind"] for row in net_rows)
+        report.add(f"  {'Driver':<20} {'Nets':>5} {'Worst':>6}")
+        for kind in ("clock gate", "leaf buffer", "trunk buffer", "macro clock buffer", "scan leg", "other"):
+            worst = max((row["worst"] for row in net_rows if row["kind"] == kind), default=None)
+            report.add(f"  {kind:<20} {kinds[kind]:>5} {format(worst, '6.1f') if worst is not None else '     -'}")
     func_rows = sorted((row for row in macro_rows if row[0] == "func"), key=lambda row: (CORNERS.index(row[1]), row[2], row[3]))
     if func_rows:
         report.add("")
