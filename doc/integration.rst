@@ -632,3 +632,32 @@ traced the GDS's metal and vias to the cells' pins without extracting
 devices. Equivalence was checked in functional mode only, without the
 ``scan_out`` outputs, and the chains are covered by the scan shift
 simulation of the final netlist instead.
+
+14 Releases and views
+=====================
+
+These notes give the figures of release 1.0.1. Release 1.1 is a
+functional ECO on its routed database that adds the ``CONTROL`` register
+and one flip-flop in a core scan chain, and keeps the outline, the pins
+and their order. Its changes to these notes (sections 7, 8 and 12.2) are
+part of the document patch in ``eco/``, and ``make eco-tree`` writes the
+patched notes into ``build/eco/tree/doc/``. The following table gives
+where each release's database and views are found.
+
+=======  =======================================  ===============  ======================================
+Release  Final database                           Committed views  Built views
+=======  =======================================  ===============  ======================================
+1.0.1    ``build/sanok_rcu/results/6_final.odb``  ``views/``       ``build/views/``, by ``make views``
+1.1      ``build/eco/results/6_final.odb``        ``views/eco/``   ``build/eco/views/``, by
+                                                                   ``make join-off-eco``
+=======  =======================================  ===============  ======================================
+
+Only the LEF and Liberty views are committed. The GDS, netlist, SPEF and
+SDC files are built from the final databases and are not committed.
+
+Run r28, a clean ``make signoff`` of both releases, built the same
+release 1.0.1 databases and views as runs r26 and r27 byte for byte,
+apart from the date line of each SPEF. Its release 1.1 databases
+and views equal those of run r27f, from which ``views/eco/`` was
+committed, apart from the dates in the GDS and SPEF headers. The ECO's
+route runs at 8 threads, and other thread counts were not tried.

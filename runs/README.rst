@@ -103,7 +103,7 @@ r27e  f9deba9, release       ECO        +15.4        0            +35.1     +5.0
 r27f  5d7ba6e, release       ECO        +15.4        0            +35.1     +5.0   0         0       25 cells
       1.1 ECO on r27e's      sign-off   (sign-off)   (sign-off)   (sign-    FF               router  added, 0
       netlist                                                     off)                               moved
-r28   2ead20f brought to   sign-off   +15.4        0            +35.1     +5.0   0         0       340.9 um2
+r28   2ead20f brought to     sign-off   +15.4        0            +35.1     +5.0   0         0       340.9 um2
       dce94c2 (make          (release   (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
       signoff), release      1.0.1 and                            off)                       0 DRC   3.87%; ECO
       1.0.1 and 1.1          ECO)                                                                    25 added,
@@ -156,8 +156,9 @@ stopped in the same pass. Each row's record follows below.
 * ``r27_release_1_0_1.rst``: run r27, the clean ``make signoff`` of release 1.0.1, the same database as run r26's
 * ``r27_join_off_eco.rst``: the release 1.1 ECO on release 1.0.1's database, the cause of the first run's setup miss, routing only the change, and its sign-off
 * ``r28_release_1_1.rst``: why the sign-off counted 184 rerouted nets, the route step that keeps release wires (run r27f), and run r28, the clean ``make signoff`` of release 1.0.1 and the release 1.1 ECO
+* ``releases.rst``: releases 1.0, 1.0.1 and 1.1, the runs that signed them off, the flow's repeatability and run times, and the RTL changes since the freeze
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),
 ``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``,
-``sanok_rcu_r11.png``, ``sanok_rcu_r15.png``, ``sanok_rcu_r19.png``, ``sanok_rcu_r21.png`` and ``sanok_rcu_r23.png`` (final databases) are drawn by
+``sanok_rcu_r11.png``, ``sanok_rcu_r15.png``, ``sanok_rcu_r19.png``, ``sanok_rcu_r21.png``, ``sanok_rcu_r23.png`` and ``sanok_rcu_r26.png`` (final databases) are drawn by
 ``scripts/layout_picture.py`` with cells coloured by unit.

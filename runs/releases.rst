@@ -1,0 +1,225 @@
+==================
+Sanok-RCU releases
+==================
+
+1 Releases
+==========
+
+The block has had three releases. The following table names the run
+that signed off each, its commit and the records that give its runs.
+
+=======  ===============  ===========================  ========================  ==============================
+Release  Signed off by    Commit                       Committed views           Records
+=======  ===============  ===========================  ========================  ==============================
+1.0      run r21          bbd3434                      none, replaced by 1.0.1   ``r20_release_run.rst``
+1.0.1    run r27, and     588d90a                      ``views/``, from run r26  ``r27_release_1_0_1.rst``
+         again run r28                                 (fa9bc54)
+1.1      run r28          2ead20f, brought to dce94c2  ``views/eco/``, from run  ``r27_join_off_eco.rst``,
+                          during the run               r27f (9a01ad2)            ``r28_release_1_1.rst``
+=======  ===============  ===========================  ========================  ==============================
+
+Release 1.0.1 replaces release 1.0. Release 1.1 is a functional ECO on
+release 1.0.1's routed database, so both are current and the second is
+built from the first.
+
+Run r28 was ``make signoff NUM_CORES=8 ROUTE_CORES=12`` on a clean clone
+with an empty build folder. It built release 1.0.1 and then the release
+1.1 ECO on its database, and ended ``make signoff: release and ECO
+signed off`` after 3 h 52 min. The clone was taken at 2ead20f and
+brought to dce94c2 while the release's part ran, before the ECO's part
+started. The commits between change only the ECO's route step, the
+ECO's committed views, the ECO's pending row and document patch, and
+other documents, so none of them changes what the release's part builds
+or checks (record r28, section 5).
+
+The verdicts of run r28 are given in the following table.
+
+=======  ========================================  ==================================================  ===================================
+Release  Database                                  Sign-off command                                    Project scripts
+=======  ========================================  ==================================================  ===================================
+1.0.1    ``build/sanok_rcu/results/6_final.odb``   ``SIGNOFF PASS sanok_rcu: 30 passed``, ``rebuilt``  ``make signoff-checks: every check
+                                                   4 of 4 against the views committed in fa9bc54       passed``
+1.1      ``build/eco/results/6_final.odb``         ``SIGNOFF PASS sanok_rcu_eco: 31 passed``,          ``make eco-signoff-checks: every
+                                                   ``rebuilt`` 4 of 4 against the views committed in   check passed``
+                                                   9a01ad2 (run r27f), 25 cells added, 0 moved, 53
+                                                   nets rerouted
+=======  ========================================  ==================================================  ===================================
+
+2 Release 1.0.1
+===============
+
+Release 1.0.1 was first signed off by run r27, a clean ``make signoff``
+of commit 588d90a. Run r28 built the same global-route, routed and final
+databases byte for byte, and the same views apart from the date line of
+each SPEF. Run r26 (01e7a22, from run r24's placement) gave the same
+final database as both, so figures that name run r26 are also the
+release's. The README's layout picture is drawn from run r26's
+database.
+
+The flow of release 1.0.1 differs from that of release 1.0 in four
+changes:
+
+* the global-route database is rebuilt from its DEF before detailed
+  routing, so that a rebuild repeats the route (section 4),
+* the abstract obstructs the occupied layers whole,
+* the write-clock leaves of the link tree are lighter (cdbf616),
+* a repeater drives each long scan clock leg (01e7a22).
+
+The last two fixed the clock-slew misses of runs r23 and r24 (record
+r24).
+
+3 Release 1.1
+=============
+
+Release 1.1 adds the ``CONTROL`` register at address 0x04, whose bit
+``JOIN_OFF`` turns joins off. It is a functional ECO on release 1.0.1's
+routed database, and the release's RTL, scripts and database are left as
+they are. The patches to the RTL, testbench, models and documents are in
+``eco/``, and ``make eco-tree`` applies them to a copy of the tree.
+
+The ECO is built by the make targets in the following table, which
+``make signoff`` runs after the release's own checks.
+
+.. list-table:: Release 1.1 targets
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it does
+   * - ``make eco-tree``
+     - a copy of the tracked files with the patches in ``eco/`` applied,
+       in ``build/eco/tree``
+   * - ``make eco-probe-points``
+     - the cut points of the ``JOIN_OFF`` gating in stage P, found by
+       function in a final netlist (``ECO_NETLIST``, the flow's
+       ``6_final.v`` by default) and proven against the patched RTL,
+       into ``build/eco/probe_points.tcl``. It fails when the proof
+       fails. The result is four inserted gates, none after the
+       bank-word compare.
+   * - ``make eco-synth``
+     - the patched copy synthesised with the release's settings into
+       ``build/eco/synth``, for the ECO's equivalence check
+   * - ``make eco-design``
+     - the patched copy's design description in
+       ``build/eco/design.json``, with its paths led into the copy and
+       the three release 1.1 bench runs in place of three release runs
+   * - ``make join-off-eco``
+     - the ECO stage on the release's final database in
+       ``build/sanok_rcu/results``, into ``build/eco``: cut points from
+       its netlist, netlist change and placement, detailed route of the
+       new branches, extraction, timing, setup swaps, fill, the flow SDC
+       on the ECO netlist, and the final stage with GDS, views and
+       checks. Each step is also a target of its own
+       (``join-off-netlist``, ``join-off-route`` and so on).
+   * - ``make eco-signoff-checks``
+     - ``signoff run signoff/sanok_rcu_eco.toml`` and every project
+       script on the ECO database ``build/eco/results/6_final.odb``,
+       with the reset simulation on the patched RTL
+
+The ECO stage adds 25 cells in free sites without moving a release
+cell, and stitches the new flip-flop into the core chain of 687 so that
+every core chain holds 688. It routes only the change and the release
+nets beside its cells, keeping every other net's wires.
+
+Run r28's release 1.1 databases and views equal those of run r27f,
+which ran the same ECO stage on run r27's database, apart from the dates
+in the GDS and SPEF headers. The following table compares the two
+releases in run r28, from the sign-off command and the project's
+scripts.
+
+==================================  ===================================  ===================================
+Figure                              Release 1.0.1                        Release 1.1
+==================================  ===================================  ===================================
+Setup at SS, functional             +15.4 ps                             +15.4 ps, no setup repair needed
+Setup at TT, functional             +194.0 ps                            +190.4 ps (core reset synchroniser
+                                                                         to a slot gate)
+Hold, functional, SS / TT / FF      +28.8 / +18.7 / +5.0 ps              +28.8 / +18.7 / +5.0 ps
+Hold, shift, SS / TT / FF           +28.8 / +18.7 / +5.0 ps              +28.8 / +18.7 / +5.0 ps
+Hold-cell area                      3.87%, 340.9 of 8,810.7 um2          3.87%, 340.9 of 8,813.2 um2
+Hold cells by cause (um2)           D2D ports 54.5, crossings 0, macro   the same, with one scan hold cell
+                                    pins 9.8, scan chains 246.6, other   more (``hold_scan_join_off``) in
+                                    outputs 10.0, other inputs 9.8,      the 246.6 um2 of scan chains
+                                    within one domain 10.2
+Cells added, moved                  none                                 25 added, 0 moved
+Nets rerouted                       none                                 53 by the sign-off count (at most
+                                                                         100): 25 new nets, 23 rewired, 5
+                                                                         release nets moved by the router
+Detailed route                      64 min at 12 threads, 0 markers      18.7 min at 8 threads, 0 markers
+Core scan chains                    13 of 688, one of 687                14 of 688
+Static IR drop, VDD / VSS           1.174% / 1.456%                      1.174% / 1.456%
+==================================  ===================================  ===================================
+
+4 Repeatability and run times
+=============================
+
+A clean run repeats the release exactly. Two clean runs of release 1.0
+routed differently (runs r20 and r21), because the detailed router takes
+nets in database order and the tree step numbers the nets that it
+creates in an order that varies from run to run. ``make grt`` rebuilds
+the global-route database from its DEF before detailed routing, so the
+router always reads one order. Runs r26, r27 and r28 had different
+tree-step databases and the same global-route database, and their routed
+and final databases and views came out the same byte for byte, under
+different loads of the machine. Record r22 gives the earlier pairs.
+
+Detailed routing is pinned to 12 threads, the ECO's route to 8, and
+every other stage to 8. Other thread counts were not tried. The LEF
+abstract obstructs the layers that the block uses over the whole layout,
+so it does not follow the routing.
+
+The run times of run r28 are given in the following table. Other jobs
+loaded the machine for the run's first two hours.
+
+=========================================  ============  ===============  ===========================
+Part                                       Time          Threads          Note
+=========================================  ============  ===============  ===========================
+release 1.0.1, with sign-off and checks    2 h 48 min    8, 12 for        detailed routing 64 min,
+                                                         detailed route   23.3 GB at most
+release 1.1 resynthesis, ECO stage,        63 min        8                ECO route 18.7 min
+sign-off and checks
+whole ``make signoff``                     3 h 52 min    as above
+=========================================  ============  ===============  ===========================
+
+CI ran for 17 to 40 minutes at 3 to 8 threads.
+
+5 RTL freeze
+============
+
+The RTL and the testbench's checks are frozen from commit dcb1c19 (RTL)
+and 951496c (testbench), as recorded in run r06. The first full pass
+(run r06) called for no RTL change. Its setup misses came mostly from
+the clock trees' skew and from the link domain's placement, and its hold
+misses from the link tree's insertion delay. The logic part of the worst
+core paths was the popped completion slot's fan-out to the 128-way slot
+lookups, which was the first RTL candidate if the trees alone did not
+close them. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
+
+The changes made since are given in the following table. The bench
+passed every change with the same rates.
+
+=================  =====================================  ==============================================
+Commit             Miss that called for it                Change
+=================  =====================================  ==============================================
+055918f            run r09, setup -109.5 ps from the      the done flags take the pushed slot's state
+                   joined slot to the 320 order-queue     without the join and serve decodes
+                   done flags
+48925e8, 89218dc   run r11, setup -95.2 ps on the loop    each queue's head-ready flag is a register,
+                   from each queue's count through the    the grant selects between next values formed
+                   arbiter's grant back to the counts     before it, and no clock-gate enable depends
+                                                          on it
+db0d09b            run r15, setup -154.5 ps on the head   the sweep chooses its queue by a one-hot turn
+                   sweep's select
+4844fec            run r15, setup -85.8 ps from the       the flags read only the queue's registers
+                   completion slot to the head-ready
+                   flags
+3d32f61            run r17, setup -21.0 ps from the       the lookups run in the pop cycle on the FIFO's
+                   popped completion slot through the     read data and are registered with the slot
+                   128-way slot lookups to the probe's
+                   live bits
+=================  =====================================  ==============================================
+
+With 48925e8 and 89218dc, a completion of the head is flagged one cycle
+after its done flag, so the return latency is 2 link plus 8 core cycles
+at most. That change was read against the requirements, and the review
+table keeps four findings on the specification's text (R1 to R4).

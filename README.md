@@ -9,104 +9,55 @@ the core clock to each waiter in its own request order. The block is
 SystemVerilog, implemented flat in ASAP7 with OpenROAD-flow-scripts, at
 49,217 logic cells by the sign-off command's count (61,341 standard cells
 in the final database, fill, decap and taps aside) and ten
-`fakeregfile_128x64` macros.
+`fakeregfile_128x64` macros. The specification is
+[doc/spec.rst](doc/spec.rst), the ports and registers with the outcome
+wherever requests meet are in [doc/interface.rst](doc/interface.rst), the
+review findings with their fixes and tests are in
+[doc/design_review.rst](doc/design_review.rst), and the notes for chip
+integration are in [doc/integration.rst](doc/integration.rst).
 
 ![Final layout, cells coloured by unit](runs/sanok_rcu_r26.png)
 
 The picture is the release 1.0.1 database (drawn from run r26's, which
-is the same file): the four line-store pairs in a row centred on
-`clk_d2d` at the south, hash banks at the north, order queues (purple)
-over the north half, slot table (blue) between and beside the rows,
-receive flip-flops (red) under the line-store channels and the other
-link registers (orange) beside `clk_d2d`.
+is the same file). The four line-store pairs stand in a row centred on
+`clk_d2d` at the south and the hash banks at the north. The order queues
+(purple) fill the north half, the slot table (blue) lies between and
+beside the rows, the receive flip-flops (red) lie under the line-store
+channels and the other link registers (orange) beside `clk_d2d`.
 
-**Status: release 1.0.1 and release 1.1 are signed off.** Run r28,
-`make signoff NUM_CORES=8 ROUTE_CORES=12` on a clean clone with an
-empty build folder, built release 1.0.1 and the release 1.1 ECO on its
-database, and ended `make signoff: release and ECO signed off` in
-3 h 52 min. The clone was taken at 2ead20f and brought to dce94c2 while
-the release's part ran, before the ECO's part started. The commits
-between change only the ECO's route step, the ECO's committed views,
-the ECO's pending row and document patch, and other documents, so none
-changes what the release's part builds or checks. The record is
-`runs/r28_release_1_1.rst`, and the table below gives both verdicts.
+## 1 Status
 
-| Release | Database | Sign-off (run r28) | Project scripts |
+**Release 1.0.1 and release 1.1 are signed off.** Release 1.1 adds the
+`CONTROL` register, whose bit `JOIN_OFF` turns joins off, as a
+functional ECO on release 1.0.1's routed database. Both were signed off
+by run r28, a clean `make signoff NUM_CORES=8 ROUTE_CORES=12` that ended
+`make signoff: release and ECO signed off`, as the following table gives.
+
+| Release | Signed off by | Sign-off command | Project scripts |
 |---|---|---|---|
-| 1.0.1 | `build/sanok_rcu/results/6_final.odb` | `SIGNOFF PASS sanok_rcu: 30 passed`, `rebuilt` 4 of 4 against the views committed in fa9bc54 | `make signoff-checks: every check passed` |
-| 1.1 | `build/eco/results/6_final.odb` | `SIGNOFF PASS sanok_rcu_eco: 31 passed`, `rebuilt` 4 of 4 against the views committed in 9a01ad2 (run r27f), 25 cells added, 0 moved, 53 nets rerouted | `make eco-signoff-checks: every check passed` |
+| 1.0.1 | run r27 at 588d90a, and again run r28 | `SIGNOFF PASS sanok_rcu: 30 passed` | `make signoff-checks: every check passed` |
+| 1.1 | run r28, whose clone was taken at 2ead20f and brought to dce94c2 before its ECO part | `SIGNOFF PASS sanok_rcu_eco: 31 passed` | `make eco-signoff-checks: every check passed` |
 
-Release 1.0.1 was first signed off by run r27 (commit 588d90a). Run
-r28 built the same global-route, routed and final databases byte for
-byte, and the same views apart from the date line of each SPEF. Its
-release 1.1 databases and views also equal those of run r27f, which
-ran the same ECO stage on run r27's database, apart from the dates in
-the GDS and SPEF headers. Release 1.0.1 replaces release
-1.0 (run r21, commit bbd3434). Its flow differs from release 1.0's in a
-global-route database rebuilt before detailed routing, so that a
-rebuild repeats the route, an abstract that obstructs the occupied
-layers whole, lighter write-clock leaves of the link tree (cdbf616) and
-a repeater on long scan clock legs (01e7a22), which fixed the
-clock-slew misses of runs r23 and r24. Its record is
-`runs/r27_release_1_0_1.rst`.
+Release 1.0 (run r21, bbd3434) is replaced. The runs, commits, committed
+views and run times of every release are in
+[runs/releases.rst](runs/releases.rst), and the run table and records in
+[runs/README.rst](runs/README.rst).
 
-The committed views in `views/` are release 1.0.1's and those in
-`views/eco/` release 1.1's. The GDS, netlist, SPEF and SDC are built by
-`make views` and `make join-off-eco` from the final databases and are
-not committed. `doc/integration.rst` gives the integration notes with
-release 1.0.1's figures, and the release 1.1 patch adds the new
-register and its scan chain to them.
+Every target below is met. One row stays open in
+[signoff/pending](signoff/pending), `clock_slew_ss`: the requirements ask
+for the clock tree to be built to meet the clock-slew limit at SS, and it
+does not. Section 3 lists it with the other open items, which are
+small margins, limits of what was checked and work not done.
 
-A clean run repeats the release exactly. Two clean runs of release 1.0
-routed differently (runs r20 and r21), because the detailed router takes
-nets in database order and the tree step numbers the nets that it
-creates in an order that varies from run to run. `make grt` rebuilds the
-global-route database from its DEF before detailed routing, so the
-router always reads one order. Runs r26, r27 and r28 had different
-tree-step databases and the same global-route database, and their
-routed and final databases and views came out the same byte for byte,
-under different loads of the machine (record r22 gives the earlier
-pairs). Detailed routing is pinned to 12 threads, the ECO's route to 8,
-and every other stage to 8. Other thread counts were not tried. The LEF
-abstract obstructs the layers that the block uses over the whole
-layout, so it does not follow the routing.
+## 2 Targets and results
 
-Release 1.1 adds the `CONTROL` register at address 0x04, whose bit
-`JOIN_OFF` turns joins off. It is a functional ECO on release 1.0.1's
-routed database, and the release's RTL, scripts and database are left
-as they are. Its patches to the RTL, testbench, models and documents
-are in `eco/`, and `make eco-tree` applies them to a copy of the tree.
-`make eco-probe-points` finds the nets that the bit gates in the final
-netlist and proves the result against the patched RTL (four inserted
-gates, none after the bank-word compare). `make join-off-eco` adds 25
-cells in free sites without moving a release cell, stitches the new
-flip-flop into the core chain of 687 so that every core chain holds
-688, and routes only the change and the release nets beside its cells,
-keeping every other net's wires. `make eco-signoff-checks` runs the
-sign-off command with `signoff/sanok_rcu_eco.toml` and every project
-script on the ECO database. The table below gives run r28's figures of
-both releases, from the sign-off command and the project's scripts.
-
-| Figure | Release 1.0.1 | Release 1.1 |
-|---|---|---|
-| Setup at SS, functional | +15.4 ps | +15.4 ps, no setup repair needed |
-| Setup at TT, functional | +194.0 ps | +190.4 ps (core reset synchroniser to a slot gate) |
-| Hold, functional, SS / TT / FF | +28.8 / +18.7 / +5.0 ps | +28.8 / +18.7 / +5.0 ps |
-| Hold, shift, SS / TT / FF | +28.8 / +18.7 / +5.0 ps | +28.8 / +18.7 / +5.0 ps |
-| Hold cells, by cause | 3.87% (340.9 of 8,810.7 um2): D2D ports 54.5, crossings 0, macro pins 9.8, scan chains 246.6, other outputs 10.0, other inputs 9.8, within one domain 10.2 um2 | 3.87% (340.9 of 8,813.2 um2): the same by cause, scan chains 246.6 um2 with one cell more (`hold_scan_join_off`) |
-| Cells added, moved | none | 25 added, 0 moved |
-| Nets rerouted | none | 53 by the sign-off count (at most 100): 25 new nets, 23 rewired, 5 release nets moved by the router |
-| Detailed route | 64 min at 12 threads, 0 markers | 18.7 min at 8 threads, 0 markers |
-| Core scan chains | 13 of 688, one of 687 | 14 of 688 |
-| Static IR drop, VDD / VSS | 1.174% / 1.456% | 1.174% / 1.456% |
-
-## Targets and results
-
-Each figure names the run it comes from (see `runs/README.rst`). All
-are release 1.0.1's, from run r27 at 588d90a, unless the row says
-otherwise. Runs r26 (01e7a22) and r28 gave the same final database, so
-their records give the same figures. Release 1.1's are in the table
-above.
+Each figure names the run it comes from (see
+[runs/README.rst](runs/README.rst)). All are release 1.0.1's, from run
+r27 at 588d90a, unless the row says otherwise. Runs r26 (01e7a22) and
+r28 gave the same final database, so their records give the same
+figures. The last three rows are release 1.1's own targets, and its
+other figures are compared with release 1.0.1's in section 3 of
+[runs/releases.rst](runs/releases.rst).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -131,13 +82,18 @@ above.
 | Static IR drop | 2% per rail, 2 mW per macro | 1.174% on VDD (at a response output buffer), 1.456% on VSS (at the link trunk buffer); 97.9 mW workload power | sign-off |
 | Request, response, return rates | 100% each | 100, 100, 100 | sign-off (bench) |
 | Return latency | 4 link + 7 core cycles (10,222 ps) | 8,023 ps worst, uncontended | sign-off (bench) |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30), control 100%; the survivor is the gate clock inversion listed under Open | sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30), control 100%; the survivor is the gate clock inversion listed in section 3 | sign-off |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off |
 | Gate simulation, synthesised and final netlists | every run passes | every run passes | sign-off |
 | Scan shift simulation, final netlist | every chain returns its pattern | 16 of 16 chains | `scripts/scan_shift_sim.py` |
 | Views against flat timing | 35 ps | largest difference 28.2 ps (SS), 18.5 ps (TT), 14.5 ps (FF) | `scripts/port_timing_check.py` |
+| Release 1.1 cells added, moved | at most 40, none moved | 25 added, 0 moved (run r28) | sign-off (ECO) |
+| Release 1.1 nets rerouted | at most 100 | 53: 25 new nets, 23 rewired, 5 release nets moved by the router (run r28) | sign-off (ECO) |
+| Release 1.1 hold cells | under 8% of standard-cell area | 3.87% (340.9 of 8,813.2 um2), one scan hold cell more (`hold_scan_join_off`) (run r28) | `scripts/hold_cells_report.py` |
 
-## Open
+## 3 Open
+
+The following items are open in both releases unless they name one.
 
 - Setup at SS passes by 15.4 ps only after the setup ECO, which swapped
   58 cells to SLVT twins of the same layout. Before it the flow read
@@ -146,6 +102,11 @@ above.
   receive flip-flop to the write data of line-store macro 4. Run r24 read
   +7.6 ps on the same kind of path. The cause of the difference was not
   looked for.
+- Clock slew is judged only at TT, where the locked limit sets it. The
+  requirements also ask for the tree to be built to meet the limit at
+  SS, and it does not: at SS the core tree reaches 84.8 ps at 364 of
+  13,229 tree pins, and the scan clock legs 68.2 ps at 3 of 24 (runs r26
+  and r27). It is listed in `signoff/pending` (`clock_slew_ss`).
 - A stage that routed long clock nets again at twice the width after
   detailed routing was tried on run r24's database and failed: the router
   reworked the whole block and stopped on pins of untouched nets
@@ -170,12 +131,6 @@ above.
   slot's last response, since the head-ready flag follows the done flag
   by a cycle, so the rule that no slot is freed while a join is in C is
   no longer exercised there (model README, section 5).
-- Clock slew is judged only at TT, where the locked limit sets it. The
-  requirements also ask for the tree to be built to meet the limit at
-  SS, and it does not: at SS the core tree reaches 84.8 ps at 364 of
-  13,229 tree pins, and the scan clock legs 68.2 ps at 3 of 24 (runs r26
-  and r27).
-  It is listed in `signoff/pending` (`clock_slew_ss`).
 - The ECO's route step compares each release net's wire shapes in
   order, so two nets that the router wrote back with the release's
   shapes in another order (`_32263_` and a ring node clock leaf) count
@@ -185,92 +140,54 @@ above.
   spacing. In runs r27f and r28 no clock net was moved: the one clock
   leaf that the route step lists kept its shapes.
 - The review of the release 1.1 change leaves bench cases open (rows D1,
-  D2, D6, D7, D9 and D11 of `doc/design_review.rst`): writes of
-  `CONTROL` during a `STATUS` read, a core reset or a ring reset, a
-  check of the stated window bounds in flowing traffic, a rate with the
-  bit set, the new flip-flop in the four-state reset simulation, a link
-  reset around a request decided with the bit set, and an allocation
-  in the access cycle of the write.
+  D2, D6, D7, D9 and D11 of the design review): writes of `CONTROL`
+  during a `STATUS` read, a core reset or a ring reset, a check of the
+  stated window bounds in flowing traffic, a rate with the bit set, the
+  new flip-flop in the four-state reset simulation, a link reset around
+  a request decided with the bit set, and an allocation in the access
+  cycle of the write.
 - `make signoff` builds the ECO's patched copy of the tree again for
   each ECO target that needs it, and no ECO script runs in CI, since
   each needs a routed database.
 
-## RTL freeze
+## 4 Tools
 
-The RTL and the testbench's checks are frozen from commit dcb1c19 (RTL)
-and 951496c (testbench), as recorded in run r06. The first full pass
-(run r06) calls for no RTL change. Its setup misses come mostly from
-the clock trees' skew and from the link domain's placement, and its hold
-misses from the link tree's insertion delay. The logic part of the worst
-core paths is the popped completion slot's fan-out to the 128-way slot
-lookups, which is the first RTL candidate if the trees alone do not
-close them. From now on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit
-message.
+The project needs the machine's `signoff` command, which is its
+sign-off: only SIGNOFF PASS from `signoff run signoff/sanok_rcu.toml`
+signs the block off, and `signoff run signoff/sanok_rcu_eco.toml` signs
+off release 1.1. The other tools are those installed on the machine.
+The following table gives each with the version that it reports on the
+build machine.
 
-Changes made since, each with its reason in the commit message:
+| Tool | Version | Use |
+|---|---|---|
+| `signoff` | 1.6d | sign-off of both releases, and the first step of CI |
+| OpenROAD-flow-scripts, ASAP7 platform | as installed in `/opt/orfs` | the flow, driven by the Makefile |
+| OpenROAD | 26Q2 | every flow stage, the ECO steps and the project's layout scripts (its `odb` and `openroad` Python modules) |
+| Yosys with its built-in `read_slang` | 0.69 | synthesis |
+| Verilator | 5.046 | the testbench and gate simulations that the sign-off command runs |
+| Icarus Verilog | 13.0 | the four-state reset simulation and the scan shift simulation |
+| KLayout Python module (`$PYTHON_EXE`) | 0.30.12 | the layout pictures |
+| rumur (Debian package) | 2025.02.02 | the Murphi models of `make model`, outside CI |
 
-- 055918f: run r09's sign-off timing missed setup by 109.5 ps from the
-  joined slot to the 320 order-queue done flags, which now take the
-  pushed slot's state without the join and serve decodes.
-- 48925e8 and 89218dc: run r11's setup miss (-95.2 ps) was the loop from
-  each queue's count through the arbiter's grant back to the counts.
-  Each queue's head-ready flag is a register, the grant selects between
-  next values formed before it, and no clock-gate enable depends on it.
-  A completion of the head is flagged one cycle after its done flag, so
-  the return latency is 2 link plus 8 core cycles at most. The change
-  was read against the requirements, and the review table keeps four
-  findings on the specification's text (R1 to R4).
-- db0d09b: run r15's setup miss (-154.5 ps) on the head sweep's select.
-  The sweep chooses its queue by a one-hot turn.
-- 4844fec: run r15's miss (-85.8 ps) from the completion slot to the
-  head-ready flags. The flags read only the queue's registers.
-- 3d32f61: run r17's miss (-21.0 ps) from the popped completion slot
-  through the 128-way slot lookups to the probe's live bits. The lookups
-  run in the pop cycle on the FIFO's read data and are registered with
-  the slot.
+The project's Python scripts use the standard library only, apart from
+the OpenROAD and KLayout modules above, and need Python 3.11 or later
+for `tomllib`. CI installs the Debian packages `make`, `python3`,
+`coreutils`, `grep` and `sed` when one is missing.
 
-The bench passed every change with the same rates.
+## 5 Use
 
-## Tools
-
-The project needs the machine's `signoff` command, which is its sign-off:
-only SIGNOFF PASS from `signoff run signoff/sanok_rcu.toml` signs the block
-off. It also uses OpenROAD-flow-scripts with the ASAP7 platform, Yosys
-with its built-in `read_slang`, OpenROAD, Verilator, Icarus Verilog and
-KLayout's Python module, all as installed on the machine, and rumur
-(Debian package) for `make model`.
-
-## Use
+The main commands are given in the following table. Every build goes
+into `build/`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, coverage and mutant checks, the reset simulation, the flow through placement, the early sign-off run, the floorplan and scan checks and the scan shift simulation |
+| `.ci/run` | the test command that CI runs: `signoff run signoff/sanok_rcu.toml --only lock,design,bench,coverage,mutants`, the reset simulation, the flow through placement, the early sign-off run, the floorplan and scan checks with their planted faults, and the scan shift simulation |
 | `make model` | reference model tests and the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu`; `make grt` ends by rebuilding the global-route database from its DEF, so that the router reads the same database in every run |
 | `make clock-slew` | clock pin slews at TT by driving net, on the tree step's database and the placement estimate by default |
 | `make setup-eco` | the setup ECO on the router's database (`5_5_routed.odb`): cells on paths under 15 ps of setup slack at SS swapped to SLVT cells of the same layout, without rerouting; `make route` ends with it |
-| `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`), then runs the setup ECO on the result; it did not converge on run r11's database, see Open |
-| `make eco-tree` | a copy of the tracked files with the release 1.1 patches in `eco/` applied, in `build/eco/tree` |
-| `make eco-probe-points` | the cut points of the `JOIN_OFF` gating in stage P, found by function in a final netlist (`ECO_NETLIST`, the flow's `6_final.v` by default) and proven against the patched RTL, into `build/eco/probe_points.tcl`; it fails when the proof fails |
-| `make eco-synth` | the patched copy synthesised with the release's settings into `build/eco/synth`, for the ECO's equivalence check |
-| `make eco-design` | the patched copy's design description in `build/eco/design.json`, with its paths led into the copy and the three release 1.1 runs in place of three release runs |
-| `make join-off-eco` | the release 1.1 ECO stage on the release's final database in `build/sanok_rcu/results`: cut points from its netlist, netlist change and placement, detailed route of the new branches, extraction, timing, setup swaps, fill, the flow SDC on the ECO netlist, final stage with GDS, views and checks, into `build/eco`; each step is also a target of its own (`join-off-netlist`, `join-off-route` and so on) |
-| `make eco-signoff-checks` | `signoff run signoff/sanok_rcu_eco.toml` and the own checks on the ECO database `build/eco/results/6_final.odb`, with the reset simulation on the patched RTL |
+| `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`), then runs the setup ECO on the result; it did not converge on run r11's database (section 3) |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the own checks (`make signoff-checks`): scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, insertion delay, skew and clock slew at every tree pin at SS, TT and FF in both modes, and the views' port timing against flat timing; then the release 1.1 resynthesis, ECO stage and its checks (`make eco-synth join-off-eco eco-signoff-checks`); it fails at the end if any of them failed, and names which |
-
-Run r28's `make signoff` took 3 hours 52 minutes at 8 threads: 2 h 48 min
-for release 1.0.1 with its sign-off and checks, with detailed routing at
-12 threads (64 minutes and 23.3 GB at most), and 63 min for the release
-1.1 resynthesis, ECO stage, sign-off and checks, while other jobs
-loaded the machine for its first two hours. CI ran for 17 to 40 minutes
-at 3 to 8 threads.
-
-## Documents
-
-- `doc/spec.rst`: the specification, with pipeline, floorplan, clocking and budgets
-- `doc/interface.rst`: ports and registers, and the outcome wherever requests meet
-- `doc/design_review.rst`: review findings, their fixes and the tests that cover them
-- `doc/integration.rst`: notes for chip integration
-- `runs/`: run table and records
+| `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the project's checks (`make signoff-checks`): scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, insertion delay, skew and clock slew at every tree pin at SS, TT and FF in both modes, and the views' port timing against flat timing; then the release 1.1 resynthesis, ECO stage and its checks (`make eco-synth join-off-eco eco-signoff-checks`); it fails at the end if any of them failed, and names which |
+| `make eco-tree`, `eco-probe-points`, `eco-synth`, `eco-design`, `join-off-eco`, `eco-signoff-checks` | the release 1.1 ECO on the release's final database, step by step, into `build/eco` ([runs/releases.rst](runs/releases.rst), section 3) |
