@@ -30,7 +30,7 @@ VIEWS       := $(CURDIR)/build/views
 PYTHON      ?= python3
 CHECK_ODB   := $(BUILD)/results/6_final.odb
 
-.PHONY: model synth floorplan place cts grt route setup-eco eco final eco-tree eco-probe-points views clock-slew signoff signoff-checks clean
+.PHONY: model synth floorplan place cts grt route setup-eco final eco-tree eco-probe-points views clock-slew signoff signoff-checks clean
 
 model:
 	$(MAKE) -C model
@@ -68,8 +68,7 @@ route:
 	$(MAKE) setup-eco
 
 # Setup margin on the routed database by threshold swaps alone, which
-# leave the routing as it is. The routed database (the router's, or the
-# routing ECO's) stays as
+# leave the routing as it is. The router's database stays as
 # 5_5_routed.odb, so that the stage can run again on its own.
 ECO_SETUP_MARGIN ?= 15
 
@@ -78,30 +77,6 @@ setup-eco:
 	$(ORFS_LATE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_setup_eco
 	cp $(BUILD)/results/5_6_setup_eco.odb $(BUILD)/results/5_route.odb
-
-# Nets that the router left in violations are routed again on its
-# database (kept as 5_4_routed.odb). The result replaces 5_5_routed.odb,
-# and the setup ECO then runs on it, so that the setup swaps keep the
-# rerouted nets. The router rereads the whole block, at about the memory
-# of its first pass. It can stop on a pin of an untouched net that has
-# no access point (DRT-1231); that net is then rerouted too, in a new
-# attempt. On run r11 the second attempt, which rerouted a scan-enable
-# net of many loads, left 16,168 violations after 80% of its first pass,
-# so the stage is not part of make route.
-ECO_PINS := $(BUILD)/results/5_4_eco_pins.txt
-
-eco:
-	test -f $(BUILD)/results/5_4_routed.odb || cp $(BUILD)/results/5_5_routed.odb $(BUILD)/results/5_4_routed.odb
-	rm -f $(ECO_PINS)
-	for attempt in 1 2 3 4; do \
-	  if $(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) ECO_PINS=$(ECO_PINS) run \
-	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
-	    cp $(BUILD)/results/5_5_eco.odb $(BUILD)/results/5_5_routed.odb; \
-	    $(MAKE) setup-eco; exit $$?; \
-	  fi; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(BUILD)/logs/5_4_eco.log | cut -d' ' -f3 >> $(ECO_PINS) || exit 1; \
-	done; \
-	exit 1
 
 final:
 	$(ORFS_LATE) do-finish do-gds

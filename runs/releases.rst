@@ -223,3 +223,19 @@ With 48925e8 and 89218dc, a completion of the head is flagged one cycle
 after its done flag, so the return latency is 2 link plus 8 core cycles
 at most. That change was read against the requirements, and the review
 table keeps four findings on the specification's text (R1 to R4).
+
+6 Routing ECO removed
+=====================
+
+The routing ECO stage (``make eco``, with ``flow/eco_route.tcl``)
+rerouted the nets that the router left in violations, on the router's
+database kept as ``5_4_routed.odb``, and then ran the setup ECO on the
+result. It did not converge on run r11's database (run r13, record r13)
+and was not part of ``make route``. Since 73adc59
+the router runs its passes until no violation is left, and the routers
+of runs r19 to r26 left none. The stage's hand-over to the setup ECO
+(record r22) was never run.
+
+The target, its variables and its script were removed after release
+1.1. ``make -n signoff`` printed the same commands before and after the
+removal, so neither release's build or checks changed.

@@ -116,11 +116,6 @@ The following items are open in both releases unless they name one.
   run r21's database one flip-flop read 15.6 ps after its own swap and
   10.7 ps after all ten, below the guard's 15 ps margin, though still
   met.
-- The routing ECO stage (`make eco`) reroutes the nets that the router
-  leaves in violations. It did not converge on run r11's database and
-  is not part of `make route`. Since 73adc59 the router runs its passes
-  until no violation is left, and the routers of runs r19 to r26 left
-  none. Its new hand-over to the setup ECO has not been run.
 - One mutant survives the bench: the clock of one order-queue entry's
   clock gate inverted. The entry then loads the same values half a cycle
   early, and they are read at that edge only when a request is pushed
@@ -187,7 +182,6 @@ into `build/`.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow to each stage, into `build/sanok_rcu`; `make grt` ends by rebuilding the global-route database from its DEF, so that the router reads the same database in every run |
 | `make clock-slew` | clock pin slews at TT by driving net, on the tree step's database and the placement estimate by default |
 | `make setup-eco` | the setup ECO on the router's database (`5_5_routed.odb`): cells on paths under 15 ps of setup slack at SS swapped to SLVT cells of the same layout, without rerouting; `make route` ends with it |
-| `make eco` | reroutes the nets that the router left in violations, on its database (kept as `5_4_routed.odb`), then runs the setup ECO on the result; it did not converge on run r11's database (section 3) |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, and the SDC of both modes |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/sanok_rcu.toml` and the project's checks (`make signoff-checks`): scan shift simulation, four-state reset simulation, floorplan and utilisation, SLVT share, hold-cell area by cause, insertion delay, skew and clock slew at every tree pin at SS, TT and FF in both modes, and the views' port timing against flat timing; then the release 1.1 resynthesis, ECO stage and its checks (`make eco-synth join-off-eco eco-signoff-checks`); it fails at the end if any of them failed, and names which |
 | `make eco-tree`, `eco-probe-points`, `eco-synth`, `eco-design`, `join-off-eco`, `eco-signoff-checks` | the release 1.1 ECO on the release's final database, step by step, into `build/eco` ([runs/releases.rst](runs/releases.rst), section 3) |
