@@ -325,11 +325,13 @@ signoff-checks:
 # The ECO configuration's sign-off run and the project's own checks on
 # the ECO stage's final database. The release bench's twelve runs are
 # also run on the ECO netlist, with a description that keeps them. The
-# reset simulation is an RTL simulation, so it takes the patched RTL of
-# the copy. The floorplan check starts from the release's synthesis and
-# the hold-cell report from the release's tree step, which the ECO
-# database descends from. The clock-tree report reads the SPEF of the
-# ECO's views.
+# reset simulation runs on the patched RTL of the copy and on the ECO
+# database, and checks the JOIN_OFF flip-flop besides the control
+# outputs. In the flat netlist the flip-flop is found by its output net,
+# which the ECO's netlist step names. The floorplan check starts from
+# the release's synthesis and the hold-cell report from the release's
+# tree step, which the ECO database descends from. The clock-tree report
+# reads the SPEF of the ECO's views.
 ECO_CHECKS   := build/eco/own_checks
 ECO_DFT      := build/eco/dft
 ECO_SPEF     ?= $(ECO_VIEWS)/sanok_rcu_{corner}.spef
@@ -345,7 +347,10 @@ eco-signoff-checks: eco-design
 	signoff run signoff/sanok_rcu_eco.toml -D design=build/eco/design_release_bench.json --only bench,gatesim \
 	  --out build/eco/signoff_release_bench || failed="$$failed release_bench"; \
 	$(PYTHON) scripts/scan_shift_sim.py $(ECO_ODB) --out $(ECO_DFT)/scan_shift || failed="$$failed scan_shift_sim"; \
-	$(PYTHON) scripts/reset_sim.py --rtl $(ECO_TREE)/rtl --out $(ECO_DFT)/reset_sim || failed="$$failed reset_sim"; \
+	$(PYTHON) scripts/reset_sim.py --rtl $(ECO_TREE)/rtl --state join_off clk_core u_csr.join_off_reg \
+	  --out $(ECO_DFT)/reset_sim || failed="$$failed reset_sim"; \
+	$(PYTHON) scripts/reset_sim.py --netlist $(ECO_ODB) --state join_off clk_core u_csr.join_off_n \
+	  --out $(ECO_DFT)/reset_sim_netlist || failed="$$failed reset_sim_netlist"; \
 	$(PYTHON) scripts/check_floorplan.py $(ECO_ODB) --synth $(BUILD)/results/1_synth.odb || failed="$$failed check_floorplan"; \
 	$(MAKE) check-vt CHECK_ODB=$(ECO_ODB) CHECK_DIR=$(ECO_CHECKS) || failed="$$failed vt_share"; \
 	$(MAKE) check-hold-cells CHECK_ODB=$(ECO_ODB) CHECK_TREE_ODB=$(BUILD)/results/4_cts.odb \

@@ -500,9 +500,16 @@ each row, and "needs" marks a check that nothing so far provides.
        core reset in its D input, because a gate would need a new branch
        of the routed clock tree (specification, section 6.3).
      - ``+test=join_off_reset`` for the reset value (``CONTROL`` set to 1
-       before a core reset reads 0 in the first access after it). Not yet
-       covered: needs the flip-flop itself checked in the four-state
-       reset simulation.
+       before a core reset reads 0 in the first access after it), and the
+       four-state reset simulation in ``make eco-signoff-checks``, which
+       checks the flip-flop with the six control outputs on the patched
+       RTL and on the ECO database (``scripts/reset_sim.py --state``).
+       On the patched RTL and on run r28's ECO database all seven were
+       known at every edge after reset. With the reset term removed, from
+       a copy of the patched RTL or from the netlist's NOR2 in front of
+       the D pin, the flip-flop was unknown from the first edge after
+       reset and the check failed. In that RTL copy every control output
+       stayed known, so only the check of the flip-flop itself finds it.
    * - D8
      - The stitch was given as the west end of a chain whose two ends are
        both at the west edge, without its place relative to ``scan_in``

@@ -114,7 +114,8 @@ The ECO is built by the make targets in the following table, which
    * - ``make eco-signoff-checks``
      - ``signoff run signoff/sanok_rcu_eco.toml`` and every project
        script on the ECO database ``build/eco/results/6_final.odb``,
-       with the reset simulation on the patched RTL
+       with the reset simulation on the patched RTL and on that
+       database, both checking the ``JOIN_OFF`` flip-flop
 
 The ECO stage adds 25 cells in free sites without moving a release
 cell, and stitches the new flip-flop into the core chain of 687 so that

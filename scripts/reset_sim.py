@@ -12,6 +12,8 @@ import subprocess
 import sys
 import tomllib
 
+from scan_shift_sim import cell_library, netlist_from_database, read_netlist, shell_modules
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
@@ -36,15 +38,13 @@ DRIVEN     = {"req_valid": 1, "req_addr": 40, "req_id": 5, "req_tag": 6, "d2d_tx
 
 def sources(rtl_dir):
     design = json.loads((ROOT / "design.json").read_text())
-    config = tomllib.loads((ROOT / "signoff/sanok_rcu.toml").read_text())
     files = []
     for name in design["files"]:
         path = ROOT / name
         if rtl_dir is not None:
             path = rtl_dir / path.name
         files.append(path)
-    for macro in config.get("macro", []):
-        files += [ROOT / model for model in macro.get("model", [])]
+    files += macro_models()
     # Kit cells that the RTL instantiates (clock gates, clock muxes); the
     # buffer and inverter file holds the primitives the others use.
     kit = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
@@ -55,7 +55,31 @@ def sources(rtl_dir):
     return design, files
 
 
-def testbench(design, out):
+def macro_models():
+    config = tomllib.loads((ROOT / "signoff/sanok_rcu.toml").read_text())
+    return [ROOT / model for macro in config.get("macro", []) for model in macro.get("model", [])]
+
+
+# A flat netlist with every threshold flavour of the kit's cells, the
+# macros' own models and empty modules for physical cells
+def netlist_sources(path, out):
+    design = json.loads((ROOT / "design.json").read_text())
+    netlist = netlist_from_database(path, out) if path.suffix == ".odb" else path
+    _, instances, _ = read_netlist(netlist, design["top"])
+    macros = macro_models()
+    macro_names = set()
+    for model in macros:
+        macro_names.update(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.M))
+    library = cell_library(out)
+    cells = [instance for instance in instances if instance[0] not in macro_names]
+    files = [netlist] + macros + library + [shell_modules(cells, library, out)]
+    missing = [str(file) for file in files if not file.exists()]
+    if missing:
+        sys.exit("missing sources: " + ", ".join(missing))
+    return design, files
+
+
+def testbench(design, states, flat, out):
     periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
     resets = [design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets", [])]
     lines = ["`timescale 1ns/1ps", "module reset_sim_tb;"]
@@ -96,6 +120,17 @@ def testbench(design, out):
                   "      end",
                   "    end",
                   "  end"]
+
+    # Flip-flops inside the block, by hierarchical path or, in a flat
+    # netlist, by the name of their output net
+    for name, clock, path in states:
+        signal = f"dut.\\{path} " if flat else f"dut.{path}"
+        lines += [f"  always @(negedge {clock}) begin",
+                  f"    if ($realtime >= {RESET_NS} && $isunknown({signal})) begin",
+                  f'      $display("UNKNOWN {name} %b at %0.3f ns", {signal}, $realtime);',
+                  "    end",
+                  "  end"]
+
     # Requests from every requester, some to one line, a few credits, and a
     # register read followed by a packet for another node
     lines += ["  reg traffic = 1'b0;",
@@ -145,14 +180,28 @@ def testbench(design, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", help="folder whose files replace those of design.json, by name")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--rtl", help="folder whose files replace those of design.json, by name")
+    source.add_argument("--netlist", help="flat netlist (.v) or database (.odb) in place of the RTL")
+    parser.add_argument("--state", nargs=3, action="append", default=[], metavar=("NAME", "CLOCK", "PATH"),
+                        help="flip-flop also checked, by its path under the top (RTL) or its output net (netlist)")
     parser.add_argument("--out", default=str(ROOT / "build/dft/reset_sim"))
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    design, files = sources(pathlib.Path(args.rtl).resolve() if args.rtl else None)
-    bench = testbench(design, out)
+    if args.netlist:
+        netlist = pathlib.Path(args.netlist).resolve()
+        if not netlist.exists():
+            sys.exit(f"{netlist} does not exist")
+        design, files = netlist_sources(netlist, out)
+    else:
+        design, files = sources(pathlib.Path(args.rtl).resolve() if args.rtl else None)
+    clocks = {clock["port"] for clock in design["clocks"]}
+    for name, clock, _ in args.state:
+        if clock not in clocks:
+            sys.exit(f"state {name}: {clock} is not a clock of the design")
+    bench = testbench(design, args.state, bool(args.netlist), out)
 
     # Icarus cannot run concurrent assertions, so only immediate ones are kept
     build = subprocess.run(["iverilog", "-g2012", "-gsupported-assertions", "-o", str(out / "reset_sim.vvp"), "-s", "reset_sim_tb", str(bench)]
@@ -167,10 +216,11 @@ def main():
         sys.exit(f"vvp did not finish:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
 
     unknown = [line.split()[1] for line in run.stdout.splitlines() if line.startswith("UNKNOWN ")]
+    print(f"netlist {args.netlist}" if args.netlist else f"RTL from {args.rtl or 'rtl'}")
     print(f"resets held {RESET_NS:.0f} ns from power-up, then {IDLE_NS:.0f} ns idle and {TRAFFIC_NS:.0f} ns of traffic")
     print(next((line[9:] for line in run.stdout.splitlines() if line.startswith("ACTIVITY ")), "no activity line"))
     passed = failed = 0
-    for name, clock in CONTROL_OUTPUTS:
+    for name, clock in CONTROL_OUTPUTS + [(name, clock) for name, clock, _ in args.state]:
         count = unknown.count(name)
         first = next((line for line in run.stdout.splitlines() if line.startswith(f"UNKNOWN {name} ")), "")
         print(f"{name:<15} {clock:<9} {'known' if count == 0 else f'unknown at {count} edges, first: {first[8:]}'}")

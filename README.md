@@ -135,12 +135,11 @@ The following items are open in both releases unless they name one.
   spacing. In runs r27f and r28 no clock net was moved: the one clock
   leaf that the route step lists kept its shapes.
 - The review of the release 1.1 change leaves bench cases open (rows D1,
-  D2, D6, D7, D9 and D11 of the design review): writes of `CONTROL`
+  D2, D6, D9 and D11 of the design review): writes of `CONTROL`
   during a `STATUS` read, a core reset or a ring reset, a check of the
-  stated window bounds in flowing traffic, a rate with the bit set, the
-  new flip-flop in the four-state reset simulation, a link reset around
-  a request decided with the bit set, and an allocation in the access
-  cycle of the write.
+  stated window bounds in flowing traffic, a rate with the bit set, a
+  link reset around a request decided with the bit set, and an
+  allocation in the access cycle of the write.
 - `make signoff` builds the ECO's patched copy of the tree again for
   each ECO target that needs it, and no ECO script runs in CI, since
   each needs a routed database.
