@@ -300,14 +300,16 @@ named in the rows below.
 ``make model`` passes on the patched copy. The reference model holds
 ``CONTROL``, and seven of its 24 unit tests cover ``JOIN_OFF``. The
 pipeline model takes ``JOIN_OFF`` as an input and finds no error in
-255,903 states (160 s). With the held copy loaded from the gated
-candidates (``HELD_COPY_UNGATED`` false) it fails after 25,064 states
-(5 s) with "decision differs from the coalescing rule on the bank
-state". To stay under five minutes the model sets the bit only after the
-last link reset and while no uncoalesced read is pending. It therefore
-leaves out a link reset that fails a read made uncoalesced by the bit,
-and two such reads pending at once. The last column names what covers
-each row, and "needs" marks a check that nothing so far provides.
+424,710 states (188 s on two threads). With the held copy loaded from
+the gated candidates (``HELD_COPY_UNGATED`` false) it fails after 11,472
+states (2 s) with "decision differs from the coalescing rule on the bank
+state". To stay under five minutes the model sets the bit only while no
+uncoalesced read is pending, and before the last link reset only while
+no slot is pending and stage C is empty. It reaches a request decided
+with the bit set that meets the link reset in C, and it leaves out two
+uncoalesced reads pending at once and the counters. The last column
+names what covers each row, and "needs" marks a check that nothing so
+far provides.
 
 .. list-table:: Findings on the release 1.1 change
    :header-rows: 1

@@ -3,33 +3,38 @@ Model part of the release 1.1 change (JOIN_OFF in register CONTROL): reference m
 its unit tests, pipeline Murphi model, model Makefile and model README.
 
 diff --git a/model/Makefile b/model/Makefile
-index 9ec58ce..951305d 100644
+index 9ec58ce..5da1494 100644
 --- a/model/Makefile
 +++ b/model/Makefile
-@@ -16,13 +16,18 @@ PROTOCOL_RULES = NEW_HEAD_LOADS_FLAG FAILURE_CLEARS_ENTRY ADAPTER_RESET_WITH_LIN
+@@ -16,13 +16,23 @@ PROTOCOL_RULES = NEW_HEAD_LOADS_FLAG FAILURE_CLEARS_ENTRY ADAPTER_RESET_WITH_LIN
  # follows the done flag by one edge: the last response then comes after
  # stage P has seen the live bit cleared (model README, section 3.3)
  PIPELINE_RULES = W_STAGE_COMPARE LIVE_CLEARS_IN_P NEW_HEAD_LOADS_FLAG \
 -                 HEAD_FLAG_COUNTS_COMPLETION FAILURE_CLEARS_ENTRY WAITING_REQUEST_SNOOPS
 +                 HEAD_FLAG_COUNTS_COMPLETION FAILURE_CLEARS_ENTRY WAITING_REQUEST_SNOOPS \
-+                 HELD_COPY_UNGATED
++                 $(JOIN_OFF_RULES)
  
 -RUMUR_FLAGS = --quiet --threads $(THREADS) --deadlock-detection stuttering
++# The counterexamples of every other rule run with JOIN_OFF held at 0, as
++# in release 1.0. With the bit free before the last link reset, the one
++# of a pushed entry's flag ran past the limit.
++JOIN_OFF_RULES = HELD_COPY_UNGATED
+ 
+-.PHONY: model unit cases murphi counterexamples clean
 +# Counterexamples short enough to run with every make model
 +MODEL_COUNTEREXAMPLES = rcu_pipeline:HELD_COPY_UNGATED
  
--.PHONY: model unit cases murphi counterexamples clean
+-model: unit cases murphi
 +# Unpacked states are faster to check, and both models fit in memory
 +RUMUR_FLAGS = --quiet --threads $(THREADS) --deadlock-detection stuttering --pack-state off
- 
--model: unit cases murphi
++
 +.PHONY: model unit cases murphi counterexamples model-counterexamples clean
 +
 +model: unit cases murphi model-counterexamples
  
  unit:
  	$(PYTHON) -m unittest test_rcu_model
-@@ -53,20 +58,27 @@ murphi: | $(BUILD)
+@@ -53,20 +63,29 @@ murphi: | $(BUILD)
  # must then fail. One thread keeps the search breadth-first, so each trace
  # is a shortest one, and traces are printed in full and without symmetry
  # reduction so that they read as test sequences.
@@ -41,7 +46,10 @@ index 9ec58ce..951305d 100644
 +counterexamples model-counterexamples: | $(BUILD)
 +	@for pair in $(PAIRS); do \
  	  name=$${pair%%:*}; rule=$${pair#*:}; variant=$(BUILD)/$${name}_$$rule; \
- 	  sed -E "s/^(  $$rule +:) true;/\1 false;/" murphi/$$name.m > $$variant.m; \
+-	  sed -E "s/^(  $$rule +:) true;/\1 false;/" murphi/$$name.m > $$variant.m; \
++	  free=false; case " $(JOIN_OFF_RULES) " in *" $$rule "*) free=true;; esac; \
++	  sed -E -e "s/^(  $$rule +:) true;/\1 false;/" -e "s/^(  JOIN_OFF_FREE +:) true;/\1 $$free;/" \
++	    murphi/$$name.m > $$variant.m; \
  	  grep -Eq "^  $$rule +: false;" $$variant.m || { echo "$$name: no switch $$rule"; exit 1; }; \
  	  $(RUMUR) $(RUMUR_FLAGS) --threads 1 --symmetry-reduction off --counterexample-trace full \
  	    $$variant.m --output $$variant.c || exit 1; \
@@ -63,7 +71,7 @@ index 9ec58ce..951305d 100644
  
  clean:
 diff --git a/model/README.rst b/model/README.rst
-index 178a69b..9496d0e 100644
+index 178a69b..52d9830 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -11,7 +11,9 @@ table, order queues, link and resets. A cycle-level Murphi model
@@ -135,7 +143,7 @@ index 178a69b..9496d0e 100644
  Each queue entry carries its own done flag. An entry pushed at an edge
  takes it from its slot's state after that edge, which counts a
  completion or failure at the same edge, and an entry already queued gets
-@@ -158,14 +179,24 @@ therefore sets the head-ready flag one edge after the entry's done flag,
+@@ -158,14 +179,37 @@ therefore sets the head-ready flag one edge after the entry's done flag,
  as in the RTL.
  
  The model was cut to two lines to stay under five minutes (a three-line
@@ -154,10 +162,23 @@ index 178a69b..9496d0e 100644
 +
 +``JOIN_OFF`` was cut down for the same reason. With the bit free in every
 +cycle the model reached 641,950 states without error but took 352 s on
-+two threads. The bit is therefore set only after the last link reset and
-+only while no uncoalesced read is pending. The model leaves out a link
-+reset that fails a read made uncoalesced by the bit, and two such reads
-+pending at once (two requests for one line with the bit set, for example).
++two threads. The bit is therefore set only while no uncoalesced read is
++pending, and before the last link reset only while no slot is pending
++and stage C is empty. The model reaches a request decided with the bit
++set in the cycle before the core sees the link reset. That request is
++committed while the link is down, sends no read, and its waiter is
++answered from the failed slot. A pending uncoalesced read failed by a
++later link reset is reached as well. With the bit allowed before the
++last link reset whenever no uncoalesced read was pending, the model
++reached 514,000 states without error but took 262 s, too close to the
++limit.
++
++The model leaves out two uncoalesced reads pending at once
++(two requests for one line with the bit set, for example), and, before
++the last link reset, a request decided with the bit set while another
++read is pending or stage C holds a request. It has no counters, so the
++rule that a request committed while the link is down is counted in
++``REQUESTS`` only is left to the testbench.
 +
 +The model also leaves out the request skid buffer, beats (a return is
 +one step), credits, core reset and the synchroniser delays. A failure
@@ -168,7 +189,7 @@ index 178a69b..9496d0e 100644
  
  3.3 Checks
  ----------
-@@ -184,12 +215,14 @@ Both models check the same four properties.
+@@ -184,12 +228,14 @@ Both models check the same four properties.
  
  The pipeline model also checks every decision against the
  join-or-allocate rule applied to the bank state with every earlier
@@ -181,13 +202,13 @@ index 178a69b..9496d0e 100644
  that completes or fails at the edge where it becomes head, a miss in C
 -that meets the link reset, a decision on an unknown word, or each kind
 -of wait is never reached.
-+that meets the link reset, a decision on an unknown word, a hit decided
-+uncoalesced by ``JOIN_OFF``, a wait with ``JOIN_OFF`` set, or each kind of
-+wait is never reached.
++that meets the link reset, an uncoalesced read in C that meets it, a
++decision on an unknown word, a hit decided uncoalesced by ``JOIN_OFF``, a
++wait with ``JOIN_OFF`` set, or each kind of wait is never reached.
  
  A join in the cycle of its slot's last response is not reached. The last
  response needs a head-ready flag, which follows the done flag by one
-@@ -201,9 +234,9 @@ while C joins it is kept in the RTL but no longer exercised here.
+@@ -201,9 +247,9 @@ while C joins it is kept in the RTL but no longer exercised here.
  =========
  
  Both models were run with rumur 2025.02.02, compiled with ``cc -O2
@@ -200,65 +221,80 @@ index 178a69b..9496d0e 100644
  
  .. list-table::
     :header-rows: 1
-@@ -216,12 +249,12 @@ rule of the specification in place.
+@@ -216,12 +262,12 @@ rule of the specification in place.
     * - ``rcu_protocol``
       - 900,346
       - 4,539,111
 -     - 71 s
-+     - 39 s
++     - 33 s
       - no error
     * - ``rcu_pipeline``
 -     - 128,430
 -     - 2,023,045
 -     - 93 s
-+     - 255,903
-+     - 4,528,197
-+     - 160 s
++     - 424,710
++     - 7,585,646
++     - 188 s
       - no error
  
  Neither model found an error with the rules in place. Writing them
-@@ -247,13 +280,13 @@ testbench.
+@@ -234,7 +280,11 @@ one reading of the link reset that had to be fixed (decision 7).
+ Each rule is a constant in its model. ``make -C model counterexamples``
+ sets each one to false in turn and fails unless the model then fails.
+ These runs use one thread and no symmetry reduction, so each trace is a
+-shortest one with literal requester, line and slot numbers. The traces
++shortest one with literal requester, line and slot numbers. Every rule
++but the held copy's is run with ``JOIN_OFF`` held at 0
++(``JOIN_OFF_FREE``), as in release 1.0. With the bit free before the
++last link reset, the run without the flag rule of a pushed entry passed
++the 300 s limit without a counterexample. The traces
+ are summarised in the following table, with requesters r0 and r1 and
+ lines L and M on the same indexes. Each is a test sequence for the
+ testbench.
+@@ -247,22 +297,23 @@ testbench.
       - Failure
       - Steps
     * - ``rcu_pipeline``: P compares with W
 -     - decision differs from the rule (6,555 states)
-+     - decision differs from the rule (7,311 states)
++     - decision differs from the rule (6,561 states)
       - r0, r0 and r1 ask for L in consecutive cycles. The first misses and
         writes bank 0 at the edge where the third reads it, so the third's
         word is unknown. The second joins through C. The third, with the
         first in W, allocates a second slot for L instead of joining.
     * - ``rcu_pipeline``: P sees live-bit clears since its read
 -     - join decided on a slot whose read is over (46,050 states)
-+     - join decided on a slot whose read is over (55,555 states)
++     - join decided on a slot whose read is over (47,300 states)
       - r0, r0, r1 and r1 ask for L in consecutive cycles. The first
         allocates, the next two join. L returns, and its completion is
         applied at the edge where the fourth leaves H, so the fourth read
-@@ -261,16 +294,16 @@ testbench.
+        the old live bit and joins the ready slot a cycle later.
     * - ``rcu_pipeline``: no free while C joins
       - none
-      - The run without symmetry reduction found nothing within 300 s, and a
+-     - The run without symmetry reduction found nothing within 300 s, and a
 -       run with it reached the same 128,430 states as with the rule, with
-+       run with it reached the same 255,903 states as with the rule, with
-        no error. The case of section 3.3 is not reached.
+-       no error. The case of section 3.3 is not reached.
++     - With ``JOIN_OFF`` free, the run without symmetry reduction found
++       nothing within 300 s, and a run with it reached the same 424,710
++       states as with the rule, with no error. The case of section 3.3 is
++       not reached.
     * - ``rcu_pipeline``: a new head loads its flag
--     - deadlock (431,138 states)
-+     - deadlock (565,347 states)
+      - deadlock (431,138 states)
       - r0, r1, r1 and r1 ask for L in consecutive cycles. L returns, and its
-        completion is applied at the edge where r1's first request is
+@@ -270,7 +321,7 @@ testbench.
         pushed into r1's empty queue. The flag stays clear, since a
         completion only flags existing heads, and r1 is never answered.
     * - ``rcu_pipeline``: a pushed entry's flag counts the same edge
 -     - deadlock (1,019,954 states, 249 s)
-+     - deadlock (1,351,833 states, 250 s)
++     - deadlock (1,033,328 states, 149 s)
       - The same sequence as above. The pushed entry's done flag misses the
         completion, and no later completion sets it. A run on two threads
         of an earlier version of the model also found r0
-@@ -278,19 +311,26 @@ testbench.
+@@ -278,19 +329,26 @@ testbench.
         in C. Its push meets the reset, so its slot fails at the edge where
         it becomes r0's head, and r0 never gets the error response.
     * - ``rcu_pipeline``: failure clears entries
 -     - join decided on a slot whose read is over (17,884 states)
-+     - join decided on a slot whose read is over (19,025 states)
++     - join decided on a slot whose read is over (17,885 states)
       - r0 asks for L in three consecutive cycles. The link reset is seen
         while the first is in C, so its push meets the reset and the slot
         fails. The second waits in P through the reset with a hit on that
@@ -266,23 +302,23 @@ index 178a69b..9496d0e 100644
         new one).
     * - ``rcu_pipeline``: a waiting request keeps its match
 -     - decision differs from the rule (20,647 states)
-+     - decision differs from the rule (22,626 states)
++     - decision differs from the rule (20,868 states)
       - r0 asks for L twice and r1 asks for M, in consecutive cycles, while
         the link takes no read for two cycles. M misses and waits in P for the transmit
         FIFO. It sees L in W for one cycle only, then decides from its own
         copy, takes bank 0 and overwrites L's live entry instead of taking
         bank 1.
 +   * - ``rcu_pipeline``: the held copy is ungated
-+     - decision differs from the rule (25,064 states)
-+     - r0 asks for L and then M. L allocates bank 0. M is in P with L in
-+       C and ``JOIN_OFF`` set, so it waits for the transmit FIFO, and its
-+       copy takes the gated candidates and stores the free bank-1
-+       candidate as live. The read of L is sent and ``JOIN_OFF`` is
-+       cleared, and M leaves P uncoalesced instead of taking bank 1.
++     - decision differs from the rule (11,472 states)
++     - r0 asks for L twice. The first waits in P through a link reset
++       with ``JOIN_OFF`` set, and its copy takes the gated candidates and
++       stores both free entries as live. The reset ends and ``JOIN_OFF``
++       is cleared, and the first leaves P uncoalesced instead of taking
++       bank 0.
     * - ``rcu_protocol``: a new head loads its flag
       - deadlock (1,054,368 states)
       - r0 asks for L twice, so one slot holds both of r0's entries. A link
-@@ -352,13 +392,21 @@ must state.
+@@ -352,13 +410,21 @@ must state.
     models rely on no order of the free list and no arbitration order.
     Progress is checked as reachability of the idle state, so starvation
     under endless traffic is not covered.
@@ -303,24 +339,27 @@ index 178a69b..9496d0e 100644
 +runs took about 4 minutes on two threads. It includes the counterexample
 +of the held copy (section 5), which takes a few seconds. Every rumur run is
 +limited to 300 s and fails past it. ``make -C model counterexamples``
-+took about 8 minutes and runs every counterexample on one thread. It
++took about 5 minutes and runs every counterexample on one thread. It
 +leaves out the rule that no slot is freed while C joins it, which no
-+longer has a counterexample (section 5). The counterexample of a pushed
-+entry's flag took 250 s, close to the limit.
++longer has a counterexample (section 5). The longest, that of a pushed
++entry's flag, took 149 s.
  Generated C, checkers and logs go to ``build/model``.
 diff --git a/model/murphi/rcu_pipeline.m b/model/murphi/rcu_pipeline.m
-index a120d2d..e99eaea 100644
+index a120d2d..24712c1 100644
 --- a/model/murphi/rcu_pipeline.m
 +++ b/model/murphi/rcu_pipeline.m
-@@ -20,6 +20,7 @@ const
+@@ -20,6 +20,10 @@ const
    HEAD_FLAG_COUNTS_COMPLETION : true;
    FAILURE_CLEARS_ENTRY        : true;
    WAITING_REQUEST_SNOOPS      : true;
 +  HELD_COPY_UNGATED           : true;
++
++  -- JOIN_OFF as a free input. Held at 0, the model behaves as in release 1.0.
++  JOIN_OFF_FREE               : true;
  
  type
    Requester : scalarset(REQUESTERS);
-@@ -237,11 +238,14 @@ begin
+@@ -237,11 +241,14 @@ begin
    return false;
  end;
  
@@ -336,7 +375,7 @@ index a120d2d..e99eaea 100644
    v0 := effective(0);
    v1 := effective(1);
    if v0.live & !v0.known then
-@@ -253,7 +257,9 @@ begin
+@@ -253,7 +260,9 @@ begin
    return v1.live & !v1.known;
  end;
  
@@ -347,7 +386,7 @@ index a120d2d..e99eaea 100644
  var
    d  : Decision;
    v0 : View;
-@@ -262,7 +268,9 @@ begin
+@@ -262,7 +271,9 @@ begin
    v0 := effective(0);
    v1 := effective(1);
    undefine d;
@@ -358,7 +397,7 @@ index a120d2d..e99eaea 100644
      d.kind := JOIN;
      d.slot := v0.slot;
    elsif matches(v1, probe.request.line) then
-@@ -280,6 +288,37 @@ begin
+@@ -280,6 +291,37 @@ begin
    return d;
  end;
  
@@ -396,7 +435,7 @@ index a120d2d..e99eaea 100644
  function in_commit(s : Slot) : boolean;
  begin
    if commit.valid & commit.decision.kind != JOIN then
-@@ -293,7 +332,7 @@ begin
+@@ -293,7 +335,7 @@ begin
    return slot[s].state = FREE & !in_commit(s);
  end;
  
@@ -405,7 +444,7 @@ index a120d2d..e99eaea 100644
  var
    d      : Decision;
    queued : 0..DEPTH + 1;
-@@ -311,10 +350,10 @@ begin
+@@ -311,10 +353,10 @@ begin
    if queued >= DEPTH then
      return ORDER_QUEUE;
    end;
@@ -418,7 +457,7 @@ index a120d2d..e99eaea 100644
    if d.kind = JOIN then
      return NONE;
    end;
-@@ -331,27 +370,27 @@ begin
+@@ -331,27 +373,27 @@ begin
    return NONE;
  end;
  
@@ -454,7 +493,7 @@ index a120d2d..e99eaea 100644
    return d.kind != JOIN;
  end;
  
-@@ -362,7 +401,7 @@ end;
+@@ -362,7 +404,7 @@ end;
  
  -- The join-or-allocate rule applied to the bank state that the decision
  -- must see, which holds every earlier commit including the one in C.
@@ -463,7 +502,7 @@ index a120d2d..e99eaea 100644
  var
    d  : Decision;
    v  : array [Bank] of View;
-@@ -377,7 +416,9 @@ begin
+@@ -377,7 +419,9 @@ begin
      end;
    end;
    undefine d;
@@ -474,7 +513,7 @@ index a120d2d..e99eaea 100644
      d.kind := JOIN;
      d.slot := v[0].slot;
    elsif matches(v[1], l) then
-@@ -427,7 +468,8 @@ end;
+@@ -427,7 +471,8 @@ end;
  -- One core clock edge
  -- ----------------------------------------------------------------------
  
@@ -484,7 +523,7 @@ index a120d2d..e99eaea 100644
  var
    reset_seen   : boolean;
    completing   : boolean;
-@@ -437,6 +479,7 @@ var
+@@ -437,6 +482,7 @@ var
    moves        : boolean;
    decision     : Decision;
    reference    : Decision;
@@ -492,7 +531,7 @@ index a120d2d..e99eaea 100644
    hash_moves   : boolean;
    accept       : boolean;
    capture      : array [Bank] of View;
-@@ -463,12 +506,12 @@ begin
+@@ -463,12 +509,12 @@ begin
    serving := any_head_ready();
  
    -- Stage P decision and its checks
@@ -509,7 +548,7 @@ index a120d2d..e99eaea 100644
      if decision.kind = JOIN then
        assert "join decided on a slot whose read is over"
          slot[decision.slot].state = PENDING | in_commit(decision.slot);
-@@ -485,12 +528,17 @@ begin
+@@ -485,12 +531,17 @@ begin
      end;
      cover "decision made while the copy holds an unknown word"
        !probe.view[0].known | !probe.view[1].known;
@@ -531,7 +570,17 @@ index a120d2d..e99eaea 100644
    end;
    hash_moves := hash_valid & (moves | !probe.valid);
    accept := offer & (!hash_valid | hash_moves) & !reset_seen;
-@@ -717,6 +765,9 @@ begin
+@@ -559,6 +610,9 @@ begin
+         next_written.entry := bank[commit.decision.bank];
+       end;
+       cover "miss in C meets the link reset" reset_seen;
++      -- With two lines only JOIN_OFF makes a read uncoalesced
++      cover "uncoalesced read in C meets the link reset"
++        reset_seen & commit.decision.kind = UNCOALESCED;
+       if !reset_seen then
+         assert "transmit FIFO overflow" tx_count < TX_DEPTH;
+         tx[tx_count].slot := s;
+@@ -717,6 +771,9 @@ begin
    if WAITING_REQUEST_SNOOPS & probe.valid & !moves then
      for b : Bank do
        snooped[b] := effective(b);
@@ -541,17 +590,22 @@ index a120d2d..e99eaea 100644
        clear_copy(snooped[b], cleared);
      end;
    end;
-@@ -805,22 +856,41 @@ end;
+@@ -805,22 +862,46 @@ end;
  -- Core clock
  -- ----------------------------------------------------------------------
  
 +-- JOIN_OFF is a free input, taken anew in every cycle in which stage P
-+-- holds a request. To stay within five minutes it is set only after the
-+-- last link reset and only while no uncoalesced read is pending, so no two
-+-- such reads are out at once and no link reset meets one.
++-- holds a request. To stay within five minutes it is set only while no
++-- uncoalesced read is pending, so no two such reads are out at once, and
++-- before the last link reset only while no slot is pending and stage C
++-- is empty. A request decided with the bit set can still meet the link
++-- reset in C, and a later link reset can fail a pending uncoalesced read.
 +function join_off_allowed() : boolean;
 +begin
-+  if !probe.valid | !resets_over then
++  if !JOIN_OFF_FREE | !probe.valid then
++    return false;
++  end;
++  if !resets_over & (commit.valid | exists t : Slot do slot[t].state = PENDING end) then
 +    return false;
 +  end;
 +  if commit.valid then
@@ -588,7 +642,7 @@ index a120d2d..e99eaea 100644
      & (!any_head_ready() | (queue[a].count > 0 & queue[a].ready))
    ==>
    var
-@@ -829,7 +899,7 @@ ruleset s : Slot; a : Requester do
+@@ -829,7 +910,7 @@ ruleset s : Slot; a : Requester do
    begin
      undefine i;
      undefine l;
