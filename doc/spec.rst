@@ -1195,9 +1195,9 @@ longer side until each part meets that rule, and each part gets a
 trunk buffers over clusters of at most six leaves, and a gate whose
 trunks spread over more than 60 um drives them through two more
 ``BUFx24`` beside it, one for the trunks west of the gate and one for
-those east. Clock buffers whose loads see more than 50 ps of
-slew at SS are upsized, and a ``BUFx24`` still over gets a copy on its
-input net that takes half its loads. The gates are then sized so that each group lands near the mean
+those east. Clock buffers and gates whose output or loads see more than
+50 ps of slew at SS are upsized (section 8.4), and a ``BUFx24`` still
+over gets a copy on its input net that takes half its loads. The gates are then sized so that each group lands near the mean
 arrival. A gate whose earliest flip-flop is still more than 66 ps ahead
 of the tree's latest at SS gets a ``BUFx2`` ahead of its clock pin, in
 up to three rounds, which keeps 14 ps of the 80 ps skew for the routed
@@ -1237,6 +1237,54 @@ while the transmit flip-flops launch on the link tree, about 70 ps
 earlier at FF. ``scan_clk``'s input to the link multiplexer therefore
 carries delay cells, used only in shift mode, sized at each corner
 against that mean with the hold margin, and counted under D2D ports.
+
+8.4 Clock slew
+--------------
+
+Every pin of every clock tree, from the clock port to the clock pins of
+the registers and macros, must see at most 60 ps of slew at SS, TT and
+FF in both modes. The constraints of both modes state the limit
+(``set_max_transition -clock_path 60``).
+
+The tree step holds each clock driver to 50 ps at SS on its own
+placement estimate, at its output and at every load, and leaves 10 ps
+for the routed wires. On release 1.0.1's database (run r28) the routed
+slew of the gate nets read at most 4.3 ps above that estimate, and the
+long buffer nets read less than it. In that release only buffers were
+held to the rule, and every pin over 60 ps at SS sat on a driver that
+the rule did not reach: 35 clock gates (up to 71.7 ps), the 12 macro
+clock buffers (84.8 ps) and the ``scan_clk`` port (68.2 ps). Each was
+already over at the tree step's estimate.
+
+The following table gives the largest load that each driver takes at
+50 ps, from the SS Liberty tables at 50 ps of input slew.
+
+=======================  ==========  ===========================================
+Driver                   Load        Use
+=======================  ==========  ===========================================
+``ICGx1`` (RVT)          3.1 fF      small gated groups from synthesis
+``ICGx1`` (SLVT)         4.6 fF
+``ICGx2`` (SLVT)         9.1 fF
+``ICGx3`` (SLVT)         13.4 fF     gates of groups over eight flip-flops
+``ICGx4`` (SLVT)         17.6 fF
+``ICGx5`` (SLVT)         21.3 fF
+``BUFx4f`` (LVT)         15.4 fF
+``BUFx12f`` (LVT)        41.9 fF     macro clock pins (25 fF each)
+``BUFx4`` (RVT)          11.3 fF     driving cell of every input port
+=======================  ==========  ===========================================
+
+A flip-flop's clock pin with its share of a compact group's wire is
+about 0.85 fF, so a gate that drives 16 flip-flops itself (section 8.2)
+needs at least an ``ICGx4``, and an ``ICGx5`` carries about 25. Each gate
+takes the weakest size that meets the rule, and the arrival sizing of
+section 8.2 may only make it stronger than that. A macro clock pin gets a
+``BUFx12f``. Note that the macro's library measures slew from 20 to 80%,
+so its clock pin reads about a quarter less than the driver's output,
+which is therefore the pin that decides. Each clock port drives one cell
+input beside it, and ``scan_clk``, which fed the root buffer and its two
+copies 51 um away, drives one ``BUFx12f`` at its port. Under this rule
+the routed block of run r29 reads 58.0 ps worst at SS, at a leaf input
+of the tree builder's, and 51.5 ps at the registers' clock pins.
 
 9 Budgets
 =========

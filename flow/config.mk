@@ -109,11 +109,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SANOK_FLOW_SDC         = $(FLOW_DIR)/sanok_rcu_flow.sdc
 
-# The clock-slew rule of the tree step. 'release' builds release 1.0.1.
-# 'slew' also sizes clock gates and macro clock buffers by their own slew
-# at SS and gives scan_clk one buffer at its port, so that every tree pin
-# stays within the specification's 60 ps at SS after routing.
-export CLOCK_TREE_RULE ?= release
+# The clock-slew rule of the tree step. 'slew' sizes clock gates and
+# macro clock buffers by their own slew at SS and gives scan_clk one
+# buffer at its port, so that every tree pin stays within the
+# specification's 60 ps at SS after routing. 'release' is the tree of
+# release 1.0.1, which missed that limit at SS.
+export CLOCK_TREE_RULE ?= slew
 
 # SLVT, about 15% faster than LVT at SS: with LVT the core tree spread
 # from 299 to 356 ps at SS after the floorplan put slot-table registers

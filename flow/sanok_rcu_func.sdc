@@ -18,6 +18,9 @@ set_clock_uncertainty -setup 30  [get_clocks clk_d2d]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold  10  [get_clocks {clk_core clk_d2d clk_ring}]
 
+# Clock slew at every tree pin, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -14,6 +14,9 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 
+# Clock slew at every tree pin, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
