@@ -13,7 +13,7 @@ the top module ``sanok_rcu``. Its sign-off target is ASAP7 at 1.125 GHz.
 
 The block's core outline is a 3:2 rectangle with its long edges north and
 south, derived from the synthesised cells (specification, section 7.1).
-In run r26 the core is 171.83 by 114.75 um and the die, which adds
+In run r29 the core is 171.83 by 114.75 um and the die, which adds
 1.08 um on each side for pin access, is 173.99 by 116.91 um. The south
 edge faces the D2D adapter, the north edge faces the requesters, and the
 west edge takes the register ring, the resets and the test ports. The
@@ -21,10 +21,10 @@ east edge has no pins.
 
 What is seen at the ports is given in the interface specification. These
 notes give what the chip must provide and what it receives. The measured
-figures in them come from the final database of release 1.0.1, which
-is run r27, a clean ``make signoff`` of commit 588d90a. Run r26 gave the
-same final database byte for byte, so figures that name run r26 are
-also the release's. Section 13 gives what remains open.
+figures in them come from the final database of release 1.2, which is
+run r29. That run kept release 1.0.1's placement and built the clock
+trees and every later stage again under the tree step's clock-slew rule
+(specification, section 8.4). Section 13 gives what remains open.
 
 2 Ports and edges
 =================
@@ -85,7 +85,7 @@ pin, so the link tree's insertion is inside the block's budget and the
 chip must not compensate it. The other budgets count from the mean clock
 arrival at the block's registers.
 
-The trees measured in run r26 are given in the following table. Insertion
+The trees measured in run r29 are given in the following table. Insertion
 is the latest arrival at a register or macro clock pin, from the clock
 port, in the late analysis with the 5% derate and the final parasitics.
 Skew is the spread of those arrivals. The mean arrival is the sign-off
@@ -96,29 +96,45 @@ multiplexer, and each tree's skew is the same as in functional mode.
 ===============  ===========  =============  =============  =============
 Tree             Figure       SS (ps)        TT (ps)        FF (ps)
 ===============  ===========  =============  =============  =============
-``clk_core``     insertion    328.9          255.7          220.1
-                 skew         63.5           49.4           46.1
-                 mean         276.3          215.7          184.0
-``clk_d2d``      insertion    147.4          115.5          99.5
-                 skew         29.9           25.8           24.5
-                 mean         125.2          97.7           83.8
-``clk_ring``     insertion    157.6          116.1          95.0
-                 skew         10.0           3.6            3.5
-``scan_clk``     insertion    426.7 (core)   330.5 (core)   284.0 (core)
+``clk_core``     insertion    330.4          258.7          222.4
+                 skew         62.9           50.1           45.1
+                 mean         275.8          215.5          184.1
+``clk_d2d``      insertion    147.3          115.4          99.4
+                 skew         31.2           26.9           25.6
+                 mean         125.7          98.3           84.3
+``clk_ring``     insertion    157.7          116.2          95.0
+                 skew         10.2           3.7            3.6
+``scan_clk``     insertion    420.4 (core)   331.9 (core)   287.0 (core)
 ===============  ===========  =============  =============  =============
 
 The twelve macro clock pins on the core tree (both clocks of each hash
-bank and the read clocks of the line store) arrive at most 26.6 ps before
+bank and the read clocks of the line store) arrive at most 24.5 ps before
 the mean register arrival of the project's clock-tree script at SS. That
 mean is the late arrival averaged over the tree's register clock pins,
-298.8 ps at SS, and not the sign-off command's mean in the table. The
+298.1 ps at SS, and not the sign-off command's mean in the table. The
 eight line-store write clocks on the link tree arrive no later than the
 receive flip-flops. The latest write clock and the earliest of the 265
-receive flip-flops are at 127.2 and 134.2 ps at SS, 99.3 and 103.7 ps
-at TT, and 84.4 and 88.1 ps at FF.
+receive flip-flops are at 125.0 and 135.0 ps at SS, 97.4 and 104.3 ps
+at TT, and 82.5 and 88.7 ps at FF.
 The insertion and skew figures come from the project's clock-tree script
 and the mean arrivals from the sign-off command's timing and the
 port-timing script (section 12).
+
+Every pin of every tree, from the clock port through the buffers, gates
+and multiplexers to the register and macro clock pins, sees at most
+60 ps of slew at SS, TT and FF in both modes. The worst pins of run r29
+are given in the following table, in ps, with the constraints' driving
+cell (``BUFx4_ASAP7_75t_R``) at each clock port. The three functional
+trees read the same in shift mode.
+
+==================================  =======  =======  =======  ========
+Tree                                SS       TT       FF       Pins
+==================================  =======  =======  =======  ========
+``clk_core``                        58.0     54.8     55.3     13,237
+``clk_d2d``                         55.7     55.0     57.5     617
+``clk_ring``                        43.7     30.9     25.4     203
+``scan_clk``, port to multiplexers  38.2     36.1     36.5     26
+==================================  =======  =======  =======  ========
 
 4 Resets
 ========
@@ -224,7 +240,7 @@ the interface specification, section 6.
 ======
 
 The design is full scan with 16 chains, each inside one clock domain, as
-the following table gives. The lengths are those of run r26's final
+the following table gives. The lengths are those of run r29's final
 netlist, whose core domain has 9,631 flip-flops.
 
 ============================  ========  ================  =========================================
@@ -255,15 +271,15 @@ In shift mode every port is constrained at 0 to 3 ns against ``scan_clk``
 with 300 ps of setup and 10 ps of hold uncertainty. Inside the block each
 shift path runs from one flip-flop of a chain to the next, in the same
 domain, so the trees' different insertion delays meet on no shift path.
-The following table gives run r26's shift-mode slack at each corner, as
+The following table gives run r29's shift-mode slack at each corner, as
 the sign-off command reports it.
 
 ===========  ==============  ==============  ================================
 Corner       Setup (ps)      Hold (ps)       Output hold (ps)
 ===========  ==============  ==============  ================================
-SS           +2,882          +28.8           +95.3, on ``d2d_tx_addr[21]``
-TT           +2,910          +18.7           +47.9, on the same output
-FF           +2,923          +5.0            +20.7, on the same output
+SS           +2,880          +29.9           +95.9, on ``d2d_tx_addr[20]``
+TT           +2,908          +18.0           +49.4, on the same output
+FF           +2,921          +7.0            +22.6, on the same output
 ===========  ==============  ==============  ================================
 
 The transmit outputs come closest to the 0 ns minimum output delay of
@@ -271,8 +287,10 @@ shift mode. Delay cells on the ``scan_clk`` input of the link clock
 multiplexer, which only shift mode uses, give them their margin. The
 worst setup path starts at ``rst_d2d_n`` at every corner. The worst hold
 path at SS and TT runs from one flip-flop of a chain to the next. At FF
-it is the path from a receive flip-flop to the write data of a line-store
-macro, which is also the worst hold path of functional mode.
+it runs from the ``req_valid`` input, which shift mode constrains at
+0 ns against ``scan_clk``, to its request register. The next is the
+worst hold path of functional mode at FF (+7.5 ps), from the receive
+flip-flop ``ls_wr_data[63]`` to the next flip-flop of its chain.
 
 9 Constraints
 =============
@@ -296,6 +314,9 @@ following table.
    * - uncertainty, setup / hold
      - 25 / 10 ps core, 30 / 10 ps link, 300 / 10 ps ring
      - 300 / 10 ps
+   * - clock slew
+     - ``set_max_transition -clock_path`` 60 ps on every clock
+     - the same
    * - case analysis
      - ``scan_mode`` 0, ``scan_en`` 0
      - ``scan_mode`` 1, ``scan_en`` 1
@@ -320,6 +341,12 @@ following table.
 
 The macros have only a typical-corner timing view, hence their larger
 derate, and figures on paths through them are estimates.
+
+The clock slew limit is new in release 1.2. Both files state it, and so
+do the SDC views of section 12. The project's clock-tree script takes
+the limit from the SDC and judges every pin of every tree at SS, TT and
+FF in both modes (section 3). Release 1.0.1's files did not state it,
+and the script judged it at TT only.
 
 10 Port timing budgets
 ======================
@@ -350,7 +377,7 @@ link insertion from a receive pin to its flip-flop, and 320 ps less the
 link insertion from a transmit flip-flop to its pin (specification,
 section 9.1).
 
-The worst functional-mode slack of each port group in run r26 is given in
+The worst functional-mode slack of each port group in run r29 is given in
 the following table, setup and then hold, in ps. It was read from the
 timing sessions of the sign-off command, which list the worst slack at
 every endpoint together with the start of its path. An output's figure is
@@ -360,23 +387,23 @@ committed check. On run r15, a separate OpenROAD session for each
 corner, which read the timer's slack at every port, found the same worst
 port in each group. Its D2D figures were equal and the others within
 8 ps, because its reading of the SDC chose another reference register
-near the mean arrival. That session was not repeated on run r26.
+near the mean arrival. That session was not repeated on later runs.
 
 ==================  ==================  ==================  ==================  ===========================================
 Ports               SS                  TT                  FF                  Worst port at SS, setup / hold
 ==================  ==================  ==================  ==================  ===========================================
-request inputs      +106.0 / +66.0      +218.9 / +37.6      +277.1 / +19.2      ``req_valid`` / ``req_addr[8]``
-``req_ready``       +342.0 / +129.2     +387.1 / +94.5      +411.8 / +74.9      ``req_ready``
-response            +187.8 / +105.5     +290.8 / +71.8      +349.9 / +51.7      ``rsp_error`` / ``rsp_tag[3]``
-D2D receive         +155.0 / +77.6      +229.1 / +53.0      +269.2 / +39.6      ``d2d_rx_data[144]`` / ``d2d_rx_data[66]``
-D2D transmit        +35.1 / +90.2       +113.8 / +63.7      +154.1 / +48.9      ``d2d_tx_addr[2]`` / ``d2d_tx_credit``
-ring inputs         +4,234.6 / +53.5    +4,391.3 / +33.3    +4,463.2 / +14.5    ``ring_in_data[47]`` / ``ring_in_data[42]``
-ring outputs        +4,354.9 / +264.6   +4,471.3 / +174.8   +4,535.4 / +123.9   ``ring_out_data[26]`` / ``ring_out_data[32]``
+request inputs      +101.8 / +68.1      +215.4 / +39.6      +273.5 / +17.2      ``req_valid`` / ``req_tag[5]``
+``req_ready``       +342.3 / +129.9     +387.1 / +93.9      +413.0 / +74.8      ``req_ready``
+response            +197.6 / +103.5     +296.7 / +68.9      +356.1 / +49.5      ``rsp_error`` / ``rsp_tag[3]``
+D2D receive         +157.5 / +76.5      +230.8 / +52.1      +270.1 / +38.6      ``d2d_rx_data[144]`` / ``d2d_rx_data[66]``
+D2D transmit        +33.9 / +88.9       +111.6 / +62.3      +152.1 / +47.6      ``d2d_tx_slot[3]`` / ``d2d_tx_credit``
+ring inputs         +4,238.7 / +49.5    +4,395.4 / +32.5    +4,467.6 / +15.6    ``ring_in_data[47]`` / ``ring_in_data[42]``
+ring outputs        +4,346.5 / +265.1   +4,463.4 / +173.4   +4,530.8 / +124.0   ``ring_out_data[26]`` / ``ring_out_data[32]``
 ==================  ==================  ==================  ==================  ===========================================
 
 The ring inputs in the table are ``ring_in_valid`` and ``ring_in_data``.
 The static ``ring_node_id`` inputs, read the same way, have their worst
-hold at SS on ``ring_node_id[1]``, at +51.9 ps.
+hold at SS on ``ring_node_id[2]``, at +52.7 ps.
 
 11 Power
 ========
@@ -399,10 +426,10 @@ testbench's workload run on the final netlist, with 2 mW added for each
 macro (28.6 mA for the ten), and each net is fed at every one of its M9
 pins. The chip's grid must therefore reach each of the 52 straps. The
 drop in the chip's grid up to those pins adds to the block's, so the chip
-must keep its share of the total drop outside the block. In run r26 the
-workload's power was 97.9 mW. The worst drop was 8.22 mV (1.174%) on
-``VDD``, at the output buffer of ``d2d_tx_addr[34]``, and 10.19 mV
-(1.456%) on ``VSS``, at a trunk buffer of the link tree. Both lie in the
+must keep its share of the total drop outside the block. In run r29 the
+workload's power was 98.0 mW. The worst drop was 8.23 mV (1.176%) on
+``VDD``, at the output buffer of ``d2d_tx_addr[34]``, and 10.21 mV
+(1.459%) on ``VSS``, at a trunk buffer of the link tree. Both lie in the
 two lowest rows, at the south edge of the core.
 
 12 Hand-off views
@@ -444,7 +471,7 @@ chip times its own drivers. Paths through the macros in them rest on the
 macros' typical-only view and are estimates.
 
 The abstract and the three Liberty views are committed as generated
-files in the ``views`` folder, at present those of release 1.0.1, and each
+files in the ``views`` folder, at present those of release 1.2, and each
 names its generator on its first line. The sign-off configuration lists
 them under ``[[rebuilt]]``, so every sign-off run holds them to the ones
 just built: the abstract must be equal and the Liberty figures within
@@ -498,7 +525,7 @@ values that already carry the block's 5% derate, so a further late
 derate would count it twice, and the early derate turns them into early
 values. The chip must time the instance in the same way. A request or
 response budget counts from the mean register arrival, so through the
-view it is moved by the mean arrival of section 3 (276.3 ps for
+view it is moved by the mean arrival of section 3 (275.8 ps for
 ``clk_core`` at SS).
 
 The tolerance follows from what a view can hold. A Liberty view has one
@@ -508,29 +535,29 @@ flat analysis times early and late paths apart, with 0.95 against 1.05.
 On a port path the two can therefore differ by up to 10% of the path,
 clock insertion included. The longest port paths, from ``clk_core``
 through the response register to ``rsp_error`` and ``rsp_data``, take up
-to about 620 ps late at SS in run r26, so the view can be up to about
-62 ps off there. The tolerance of 35 ps was set above the error measured
+to about 610 ps late at SS in run r29, so the view can be up to about
+61 ps off there. The tolerance of 35 ps was set above the error measured
 on the views of runs r11 and r15 (31.3 and 27.9 ps) and below that
 bound, so an arc that is wrong by more than the modelling error fails.
-Run r26's views came within 28.2 ps.
+Run r29's views came within 28.3 ps.
 
-The largest differences on run r26's views are given in the following
+The largest differences on run r29's views are given in the following
 table, as the view's slack less the flat slack, in ps. A positive figure
 means that the view shows more slack than the block has.
 
 ================  =======  =======  =======  ===============================
 Ports             SS       TT       FF       Port and check at SS
 ================  =======  =======  =======  ===============================
-request           +25.2    +18.3    +14.5    ``req_addr[17]`` setup
-response          +24.8    +15.2    +10.0    ``rsp_tag[0]`` hold
-D2D receive       +21.8    +15.0    +11.3    ``d2d_rx_data[144]`` setup
-D2D transmit      +28.2    +18.5    +13.1    ``d2d_tx_addr[14]`` hold
+request           +25.5    +18.6    +14.8    ``req_addr[17]`` setup
+response          +24.8    +15.2    +10.0    ``rsp_id[1]`` hold
+D2D receive       +21.8    +15.0    +11.3    ``d2d_rx_data[148]`` setup
+D2D transmit      +28.3    +18.5    +13.1    ``d2d_tx_addr[14]`` hold
 ================  =======  =======  =======  ===============================
 
 Every hold check reads 6 to 28 ps more slack through the view than flat,
-and every input setup check 10 to 25 ps more. Output setup agrees within
+and every input setup check 10 to 26 ps more. Output setup agrees within
 8 ps on the request and response ports. On the transmit outputs the view
-is up to 13 ps pessimistic and at most 1.3 ps optimistic. The chip
+is up to 13 ps pessimistic and at most 1.4 ps optimistic. The chip
 should therefore keep 35 ps of hold margin at the block's ports when it
 times them through the views.
 
@@ -561,60 +588,73 @@ the same routed database byte for byte (runs r22 and r23, each against a trial
 route), and the stages after routing, run again on the trial route, gave
 run r23's final database byte for byte.
 
-The committed views are those of release 1.0.1. They were first
-committed from run r26, which started from run r24's placed database,
-the same byte for byte as that of a clean run. Run r27, a clean ``make
-signoff`` of commit 588d90a, then built a different tree-step database,
-the same global-route database, and the same routed and final databases
-and views byte for byte, so ``rebuilt`` passed with nothing recommitted.
-A rebuild at the Makefile's thread counts (8, and 12 for detailed
-routing) is therefore expected to give the committed views exactly.
-Detailed routing at another thread count was not tried and may give
-another route, which moves Liberty figures by about 1 ps and leaves the
-abstract as it is, since the abstract depends on the outline and the
-pins only.
+The committed views are those of release 1.2, committed from run r29 in
+commit 736d5a5. Run r29 started from release 1.0.1's placed database,
+the same byte for byte as that of a clean run, and built the tree and
+every later stage at the Makefile's thread counts (8, and 12 for
+detailed routing). Its sign-off failed ``rebuilt`` only, because the
+views in the repository were still release 1.0.1's, and the same check
+passed on all four views once run r29's were committed. For release
+1.0.1 a clean ``make signoff`` at these thread counts gave the committed
+views byte for byte (runs r27 and r28 against run r26). A clean run has
+not yet been compared with release 1.2's views. Detailed routing at
+another thread count was not tried and may give another route, which
+moves Liberty figures by about 1 ps and leaves the abstract as it is,
+since the abstract depends on the outline and the pins only.
 
 13 Known misses
 ===============
 
-Release 1.0.1 is run r27's database and the views committed before it
-(commit 588d90a). The sign-off command passed every check in both modes
-at every corner (``SIGNOFF PASS``, 30 checks), and every project script
-passed on the final database: the scan shift simulation (16 of 16
-chains), the reset simulation (6 of 6 outputs), the floorplan and scan
-check (6 of 6 items), the SLVT share (10.67% of cells), the hold cells
-(3.87% of the standard-cell area), the clock-tree report (31 of 31
-items) and the port timing of the views. Release 1.0 (run r21, commit
-bbd3434) is replaced by it.
+Release 1.2 is run r29's database and the views committed from it
+(commit 736d5a5). The sign-off command passed every check in both modes
+at every corner but ``rebuilt`` (29 passed), which failed only because
+the committed views were still release 1.0.1's. With run r29's views
+committed, ``rebuilt`` passed 4 of 4. Every project script passed: the
+scan shift simulation of the final netlist (16 of 16 chains), the reset
+simulation of the RTL (6 of 6 outputs), the floorplan and scan check (6
+of 6 items), the SLVT share (10.63% of cells), the hold cells (3.86% of
+the standard-cell area), the clock-tree report (45 of 45 items) and the
+port timing of the views. Release 1.2 replaces release 1.0.1 (run r27,
+commit 588d90a), which replaced release 1.0 (run r21, commit bbd3434).
 
-The items in the following table pass in release 1.0.1 but remain listed,
+The items in the following table pass in release 1.2 but remain listed,
 because each leaves little margin or marks a limit of what was checked.
 
 ==========================  ================================  ==============  ===============================================
-Item                        1.0.1 figure                      Limit           Where
+Item                        1.2 figure                        Limit           Where
 ==========================  ================================  ==============  ===============================================
-setup, functional, SS       +15.4 ps                          0 ps            arbiter's ``serve_slot[4]`` to the slot
-                                                                              table's ``freed_last``, on no port path
-hold, functional, FF        +5.0 ps                           0 ps            receive flip-flop ``ls_wr_data[62]`` to the
-                                                                              write data of line-store slice 4, an
+setup, functional, SS       +12.4 ps                          0 ps            slot table's ``completion_slot[1]`` to the
+                                                                              ``done`` flag of order-queue 28's entry 8,
+                                                                              on no port path
+hold, functional, FF        +7.5 ps                           0 ps            receive flip-flop ``ls_wr_data[63]`` to the
+                                                                              next flip-flop of its chain. The write data
+                                                                              of line-store slice 4 follows at +8.3 ps, an
                                                                               estimate, since the macro has only a
-                                                                              typical-corner timing view
-clock slew at SS            84.8 ps, 364 of 13,229 core       60 ps, judged   macro clock buffers (``clock_macro_4``) and
-                            tree pins above 60 ps, and        at TT only      order-queue clock pins, 56.4 ps worst at TT.
-                            68.2 ps at 3 of 24 ``scan_clk``                   The ``scan_clk`` pins are the inputs of
-                            pins                                              ``clkbuf_0_scan_clk``, ``clock_copy_6`` and
-                                                                              ``clock_copy_8``, 51.2 ps worst at TT.
+                                                                              typical-corner timing view.
+hold, shift, FF             +7.0 ps                           0 ps            ``req_valid`` input to its request register
+clock slew                  58.0 ps at SS over 13,237 core    60 ps at SS,    closed in release 1.2. The worst pin is the
+                            tree pins, none over, and         TT and FF       input of the leaf buffer
+                            38.2 ps at the 26 ``scan_clk``                    ``clkbuf_leaf_21_core_clk_regs``, one of eight
+                            pins. 55.0 ps worst at TT and                     behind the ``BUFx24`` ``clock_copy_1``.
+                            57.5 ps at FF.
 mutants                     29 of 30 caught (96.7%)           85%             survivor 4, the clock of the order-queue
                                                                               entry gate ``g_queue[4].g_entry[4]`` inverted
-hold through the views      up to 28.2 ps more slack than     35 ps           ``d2d_tx_addr[14]`` at SS, and 18.5 ps at TT
-                            flat at SS                                        and 13.6 ps at FF
+hold through the views      up to 28.3 ps more slack than     35 ps           ``d2d_tx_addr[14]`` at SS, and 18.5 ps at TT
+                            flat at SS                                        and 13.5 ps at FF
 ==========================  ================================  ==============  ===============================================
 
 The setup figure is read after the setup ECO stage at the end of routing
-(specification, section 9.3). In run r26 that stage swapped 58 cells to
-their SLVT twins, and the flow read a worst setup slack of +2.1 ps before
-the swaps and +15.4 ps after them, with the worst hold slack at +5.0 ps
+(specification, section 9.3). In run r29 that stage swapped 42 cells to
+their SLVT twins, and the flow read a worst setup slack of +5.2 ps before
+the swaps and +12.4 ps after them, with the worst hold slack at +7.5 ps
 in both.
+
+Release 1.0.1 missed the clock slew limit at SS, where it was not
+judged. Its core tree read 84.8 ps at 364 of 13,229 pins, on clock gates
+and macro clock buffers, and its ``scan_clk`` legs 68.2 ps at 3 of 24
+pins. Release 1.2's tree step sizes the clock gates and macro clock
+buffers against the limit and gives ``scan_clk`` one buffer at its port
+(specification, section 8.4). The worst pin keeps 2 ps of margin only.
 
 The surviving mutant makes one order-queue entry load its values half a
 cycle early. They would be read at that edge only by a push onto a full
@@ -626,7 +666,7 @@ should keep 35 ps of hold margin at the block's ports.
 The sign-off command also notes what it left out. Paths through the
 macros rest on their typical-only view and are estimates, and so are
 the power and IR-drop figures. The DRC deck ran on 44 of the die's 216
-windows, and 29,387 markers in 21 rules that stock blocks also break
+windows, and 29,368 markers in 21 rules that stock blocks also break
 were not judged. The kit has no antenna rules and no LVS deck, and LVS
 traced the GDS's metal and vias to the cells' pins without extracting
 devices. Equivalence was checked in functional mode only, without the
@@ -636,28 +676,53 @@ simulation of the final netlist instead.
 14 Releases and views
 =====================
 
-These notes give the figures of release 1.0.1. Release 1.1 is a
-functional ECO on its routed database that adds the ``CONTROL`` register
-and one flip-flop in a core scan chain, and keeps the outline, the pins
-and their order. Its changes to these notes (sections 7, 8 and 12.2) are
-part of the document patch in ``eco/``, and ``make eco-tree`` writes the
+These notes give the figures of release 1.2. The release 1.1 change is a
+functional ECO on the release's routed database that adds the
+``CONTROL`` register and one flip-flop in a core scan chain, and keeps
+the outline, the pins and their order. It is now made on release 1.2's
+database. Its changes to these notes (sections 7, 8 and 12.2) are part
+of the document patch in ``eco/``, and ``make eco-tree`` writes the
 patched notes into ``build/eco/tree/doc/``. The following table gives
-where each release's database and views are found.
+where the current databases and views are found.
 
-=======  =======================================  ===============  ======================================
-Release  Final database                           Committed views  Built views
-=======  =======================================  ===============  ======================================
-1.0.1    ``build/sanok_rcu/results/6_final.odb``  ``views/``       ``build/views/``, by ``make views``
-1.1      ``build/eco/results/6_final.odb``        ``views/eco/``   ``build/eco/views/``, by
-                                                                   ``make join-off-eco``
-=======  =======================================  ===============  ======================================
+========  =======================================  ===============  ======================================
+Release   Final database                           Committed views  Built views
+========  =======================================  ===============  ======================================
+1.2       ``build/sanok_rcu/results/6_final.odb``  ``views/``       ``build/views/``, by ``make views``
+1.2 ECO   ``build/eco/results/6_final.odb``        ``views/eco/``   ``build/eco/views/``, by
+                                                                    ``make join-off-eco``
+========  =======================================  ===============  ======================================
 
 Only the LEF and Liberty views are committed. The GDS, netlist, SPEF and
-SDC files are built from the final databases and are not committed.
+SDC files are built from the final databases and are not committed. Both
+folders were committed from run r29 in commit 736d5a5, ``views/`` from
+its final database and ``views/eco/`` from the ECO made on that
+database. The two abstracts are equal.
+
+On run r29's database the ECO stage added 25 cells in free sites and
+moved no release cell. It stitched the ``JOIN_OFF`` flip-flop into the
+core chain of 687, so that every core chain holds 688, and its route
+step rerouted two release nets beside the change and left no router
+marker. The ECO's own timing of the final database read a worst setup
+slack of +12.4 ps at SS and a worst hold slack of +7.5 ps at FF in
+functional mode, and +7.2 ps at FF in shift mode.
+
+Releases 1.0.1 and 1.1 are replaced by release 1.2 and its ECO. The
+following table gives where their databases came from.
+
+=======  ==============================================  ==========================  ===============
+Release  Database                                        Views                       Replaced by
+=======  ==============================================  ==========================  ===============
+1.0.1    run r27, a clean ``make signoff`` of commit     from run r26 (fa9bc54)      1.2
+         588d90a. Runs r26 and r28 gave the same final
+         database.
+1.1      the ECO on run r28's release 1.0.1 database,    from run r27f (9a01ad2)     1.2 ECO
+         equal to run r27f's
+=======  ==============================================  ==========================  ===============
 
 Run r28, a clean ``make signoff`` of both releases, built the same
 release 1.0.1 databases and views as runs r26 and r27 byte for byte,
-apart from the date line of each SPEF. Its release 1.1 databases
-and views equal those of run r27f, from which ``views/eco/`` was
-committed, apart from the dates in the GDS and SPEF headers. The ECO's
-route runs at 8 threads, and other thread counts were not tried.
+apart from the date line of each SPEF. Its release 1.1 databases and
+views equal those of run r27f apart from the dates in the GDS and SPEF
+headers. The ECO's route runs at 8 threads, and other thread counts
+were not tried.

@@ -2,10 +2,10 @@ join_off_doc.patch
 Document part of the release 1.1 change (joins disabled by a register bit)
 
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 30fe73d..e2fd6eb 100644
+index 2064dba..ad5fe5c 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -220,12 +220,29 @@
+@@ -236,12 +236,29 @@
  ``clk_ring`` cycle of delay. The packet format and the register map are in
  the interface specification, section 6.
  
@@ -29,14 +29,14 @@ index 30fe73d..e2fd6eb 100644
  ======
  
  The design is full scan with 16 chains, each inside one clock domain, as
- the following table gives. The lengths are those of run r26's final
+ the following table gives. The lengths are those of run r29's final
 -netlist, whose core domain has 9,631 flip-flops.
 +netlist, before the release 1.1 change, whose core domain has 9,631
 +flip-flops.
  
  ============================  ========  ================  =========================================
  ``scan_in`` / ``scan_out``    Domain    Flip-flops        Placement
-@@ -236,6 +253,16 @@
+@@ -252,6 +269,16 @@
                                                            southernmost and bit 15 the northernmost
  ============================  ========  ================  =========================================
  
@@ -53,15 +53,15 @@ index 30fe73d..e2fd6eb 100644
  Each core chain runs east along the lower half of its band and back west
  along the upper half, so that both of its ends are at the west edge,
  beside the test pins. The link and ring chains run the same way over
-@@ -574,6 +601,12 @@
- abstract as it is, since the abstract depends on the outline and the
- pins only.
+@@ -602,6 +629,12 @@
+ moves Liberty figures by about 1 ps and leaves the abstract as it is,
+ since the abstract depends on the outline and the pins only.
  
-+Release 1.1's views are built by ``make join-off-eco`` from the ECO's
++The ECO's views are built by ``make join-off-eco`` from the ECO's
 +final database into ``build/eco/views/``, one corner in each session,
 +and its LEF and Liberty views are committed in ``views/eco/``. The ECO
 +keeps the outline, the pins and their order, so its abstract equals
-+release 1.0.1's.
++release 1.2's.
 +
  13 Known misses
  ===============
