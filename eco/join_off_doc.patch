@@ -292,7 +292,7 @@ index 0acb227..43d91fd 100644
 +   * - A write of ``CONTROL`` whose reply a ring reset loses
 +     - ``JOIN_OFF`` holds either value until the next write of ``CONTROL``
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 741e006..2050889 100644
+index 5f9334d..2aff410 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -256,11 +256,12 @@ bank word           otherwise                                        word bits 3
@@ -427,7 +427,7 @@ index 741e006..2050889 100644
  ==================================  ===========================  ============================================
  
  7 Floorplan
-@@ -1401,8 +1451,9 @@ head-ready registers, which are in the response loop of section 9.1.
+@@ -1449,8 +1499,9 @@ head-ready registers, which are in the response loop of section 9.1.
  10.2 Sustained rates
  --------------------
  
@@ -439,7 +439,7 @@ index 741e006..2050889 100644
  
  * Requests. Each stage holds one request, each bank takes one read and
    one write in each cycle, and the queues, the free list and the transmit
-@@ -1421,3 +1472,11 @@ allocation to free, of 256 ns. The requesters can keep 32 x
+@@ -1469,3 +1520,11 @@ allocation to free, of 256 ns. The requesters can keep 32 x
  ``ORDER_DEPTH`` = 320 reads outstanding at 10, which sustains the full
  request rate for a mean time from request to response of up to 320 /
  1.125 GHz = 284 ns (171 ns at 6, 341 ns at 12).
