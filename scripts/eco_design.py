@@ -20,6 +20,16 @@ CHANGE_RUNS = [
     "+test=join_off_waiting +seed=13",
 ]
 
+# Later runs of the change, which need no gate simulation. The ECO
+# configuration lists them under [[extra_bench]], so that they reach
+# coverage and mutants.
+CHANGE_EXTRA_RUNS = [
+    "+test=join_off_ring +seed=14",
+    "+test=join_off_window +seed=15",
+    "+test=join_off_rate +seed=16",
+    "+test=join_off_link +seed=17",
+]
+
 MOST_RUNS = 12
 
 
@@ -68,9 +78,13 @@ def main():
     # the change's runs also reach gate simulation.
     config = tomllib.loads(pathlib.Path(args.config).read_text())
     extra = {words(run) for table in config.get("extra_bench", []) for run in table.get("plusargs", [])}
-    unknown = sorted(" ".join(run) for run in extra - {words(run) for run in bench["plusargs"]})
+    change_extra = {words(run) for run in CHANGE_EXTRA_RUNS}
+    unknown = sorted(" ".join(run) for run in extra - change_extra - {words(run) for run in bench["plusargs"]})
     if unknown:
-        sys.exit(f"{args.config}: extra runs that the release bench does not hold: {', '.join(unknown)}")
+        sys.exit(f"{args.config}: extra runs that neither the release bench nor the change holds: {', '.join(unknown)}")
+    missing = sorted(" ".join(run) for run in change_extra - extra)
+    if missing:
+        sys.exit(f"{args.config}: runs of the change missing from [[extra_bench]]: {', '.join(missing)}")
     runs = [run for run in bench["plusargs"] if words(run) not in extra] + CHANGE_RUNS
     if len(runs) > MOST_RUNS:
         sys.exit(f"{len(runs)} bench runs, against at most {MOST_RUNS}: "

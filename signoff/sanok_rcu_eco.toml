@@ -51,6 +51,17 @@ files    = ["build/eco/tree/tb/sanok_rcu_tb.sv"]
 inc      = ["build/eco/tree/tests/cases"]
 plusargs = ["+test=order +seed=2", "+test=random +seed=4", "+test=slots +seed=9"]
 
+# Later runs of the change: CONTROL written around ring accesses and
+# resets, the bounds of a write's window in flowing traffic, the request
+# rate with joins off, and link resets with joins off. They check ports
+# and registers on the RTL alone, so they need no gate simulation.
+[[extra_bench]]
+top      = "sanok_rcu_tb"
+files    = ["build/eco/tree/tb/sanok_rcu_tb.sv"]
+inc      = ["build/eco/tree/tests/cases"]
+plusargs = ["+test=join_off_ring +seed=14", "+test=join_off_window +seed=15", "+test=join_off_rate +seed=16",
+            "+test=join_off_link +seed=17"]
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
