@@ -2,10 +2,10 @@ join_off_doc.patch
 Document part of the release 1.1 change (joins disabled by a register bit)
 
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 2064dba..ad5fe5c 100644
+index f78ad62..667cded 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -236,12 +236,29 @@
+@@ -236,12 +236,29 @@ static input ``ring_node_id``. Packets pass through it with one
  ``clk_ring`` cycle of delay. The packet format and the register map are in
  the interface specification, section 6.
  
@@ -36,7 +36,7 @@ index 2064dba..ad5fe5c 100644
  
  ============================  ========  ================  =========================================
  ``scan_in`` / ``scan_out``    Domain    Flip-flops        Placement
-@@ -252,6 +269,16 @@
+@@ -252,6 +269,16 @@ bits 2 to 15                  core      687 or 688 each   one horizontal band ea
                                                            southernmost and bit 15 the northernmost
  ============================  ========  ================  =========================================
  
@@ -53,7 +53,7 @@ index 2064dba..ad5fe5c 100644
  Each core chain runs east along the lower half of its band and back west
  along the upper half, so that both of its ends are at the west edge,
  beside the test pins. The link and ring chains run the same way over
-@@ -602,6 +629,12 @@
+@@ -602,6 +629,12 @@ another thread count was not tried and may give another route, which
  moves Liberty figures by about 1 ps and leaves the abstract as it is,
  since the abstract depends on the outline and the pins only.
  
@@ -67,7 +67,7 @@ index 2064dba..ad5fe5c 100644
  ===============
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0acb227..43d91fd 100644
+index 0acb227..bf1e413 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -216,16 +216,19 @@ live while that slot's read is pending.
@@ -137,19 +137,23 @@ index 0acb227..43d91fd 100644
  While a request waits, the requests behind it wait too, and
  ``req_ready`` falls. Nothing is lost or reordered. A waiting request
  keeps following the decisions, completions and failures of the requests
-@@ -296,7 +315,10 @@ measures this with uncontended returns.
+@@ -296,7 +315,14 @@ measures this with uncontended returns.
  The sustained rates are one request taken in every core cycle, one
  response in every core cycle and one return in every two link cycles.
  The workload run of the bench measures all three over a steady window of
 -at least 2,000 cycles.
 +at least 2,000 cycles, with ``JOIN_OFF`` at 0. With the bit set every
-+request needs a free slot and a read of its own, so the request rate is
-+bounded by free slots and transmit credits, and no rate is specified for
-+it.
++request needs a free slot and a read of its own. Requests for distinct
++lines are then taken in consecutive core cycles until the transmit FIFO
++fills, and it cannot fill before its 8 entries hold reads
++(specification, section 5.2).
++With credits at hand and returns at the full rate, the block sustains
++one request in every two link cycles, the return rate, and the bench
++measures this over a steady window of at least 2,000 cycles.
  
  4 D2D link
  ==========
-@@ -364,6 +386,15 @@ reset until it sees its end. The credit count starts again from 0. A link
+@@ -364,6 +390,15 @@ reset until it sees its end. The credit count starts again from 0. A link
  reset during the drain that follows a core reset ends the drain, since
  every read in flight is lost with it.
  
@@ -165,7 +169,7 @@ index 0acb227..43d91fd 100644
  5.2 Core reset
  --------------
  
-@@ -442,8 +473,11 @@ the ring side has seen the reset.
+@@ -442,8 +477,11 @@ the ring side has seen the reset.
  6.3 Registers
  -------------
  
@@ -179,7 +183,7 @@ index 0acb227..43d91fd 100644
  Counters wrap, and a write of any value clears one. An event in the
  same cycle as the clear is counted, so the counter then reads 1. All registers are
  cleared by a core reset.
-@@ -467,6 +501,10 @@ cleared by a core reset.
+@@ -467,6 +505,10 @@ cleared by a core reset.
       - ``SCRATCH``
       - RW
       - no effect on the block
@@ -190,7 +194,7 @@ index 0acb227..43d91fd 100644
     * - 0x10
       - ``REQUESTS``
       - counter
-@@ -492,6 +530,48 @@ cleared by a core reset.
+@@ -492,6 +534,48 @@ cleared by a core reset.
       - counter
       - responses sent with ``rsp_error``
  
@@ -239,7 +243,7 @@ index 0acb227..43d91fd 100644
  7 Meeting on one address or resource
  ====================================
  
-@@ -503,23 +583,38 @@ meet on one line, bank entry, slot or queue.
+@@ -503,23 +587,38 @@ meet on one line, bank entry, slot or queue.
  
     * - Case
       - Outcome
@@ -282,7 +286,7 @@ index 0acb227..43d91fd 100644
       - both join one read, two responses in order
     * - No free slot
       - a miss waits, a request that joins does not wait for a slot
-@@ -533,3 +628,8 @@ meet on one line, bank entry, slot or queue.
+@@ -533,3 +632,8 @@ meet on one line, bank entry, slot or queue.
       - takes a new slot once the link is out of reset
     * - A register access during a core reset
       - error reply
@@ -292,7 +296,7 @@ index 0acb227..43d91fd 100644
 +   * - A write of ``CONTROL`` whose reply a ring reset loses
 +     - ``JOIN_OFF`` holds either value until the next write of ``CONTROL``
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 5f9334d..2aff410 100644
+index 5f9334d..d319a78 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -256,11 +256,12 @@ bank word           otherwise                                        word bits 3
@@ -439,7 +443,7 @@ index 5f9334d..2aff410 100644
  
  * Requests. Each stage holds one request, each bank takes one read and
    one write in each cycle, and the queues, the free list and the transmit
-@@ -1469,3 +1520,11 @@ allocation to free, of 256 ns. The requesters can keep 32 x
+@@ -1469,3 +1520,12 @@ allocation to free, of 256 ns. The requesters can keep 32 x
  ``ORDER_DEPTH`` = 320 reads outstanding at 10, which sustains the full
  request rate for a mean time from request to response of up to 320 /
  1.125 GHz = 284 ns (171 ns at 6, 341 ns at 12).
@@ -449,5 +453,6 @@ index 5f9334d..2aff410 100644
 +in consecutive cycles until the transmit FIFO fills (section 3.5), and
 +then no faster than the link sends reads, one in each link cycle while
 +credits last. Over a long window the request rate is the miss rate,
-+which the return rate limits to 0.5 per ns, 44.4% of core cycles. No
-+rate with the bit set is measured.
++which the return rate limits to 0.5 per ns, 44.4% of core cycles. Each
++return frees a slot for the next request, so the block reaches that
++rate (interface specification, section 3.2).
