@@ -297,6 +297,21 @@ netlist shifts its chains instead, so no test that passes on both can
 catch it. The ECO database's own results (runs r27e and r28) are
 named in the rows below.
 
+Four later runs cover rows D1, D2, D6, D9 and D11:
+``+test=join_off_ring`` (seed 14), ``+test=join_off_window`` (seed 15),
+``+test=join_off_rate`` (seed 16) and ``+test=join_off_link`` (seed 17).
+They check ports and registers on the RTL alone, so they are extra runs
+of the ECO's sign-off configuration, listed under ``[[extra_bench]]``,
+and reach coverage and mutants but not gate simulation. The design
+description keeps its twelve runs. All four pass on the patched RTL.
+Each new check was seen to fail on a fault injected by hand into a
+scratch copy of the patched RTL, which was not kept, and the rows below
+give the fault and the first failing line. The patched RTL and the
+release RTL were not changed, and no new check fails on the patched
+RTL. With the four runs, coverage stays at 560 of 560 lines and 200 of
+200 branches, and the benches catch 29 of 30 mutants over all modules
+and 20 of 20 in control logic, with the same survivor as above.
+
 ``make model`` passes on the patched copy. The reference model holds
 ``CONTROL``, and seven of its 24 unit tests cover ``JOIN_OFF``. The
 pipeline model takes ``JOIN_OFF`` as an input and finds no error in
@@ -409,11 +424,22 @@ far provides.
        any write, and the ring master waits for a reply without error
        (interface specification, section 6.3, integration notes, section
        7).
-     - not yet covered: needs a ring run that writes ``CONTROL`` during a
-       ``STATUS`` read, during a core reset and around a ring reset, then
-       reads it back and checks a same-line pair. ``+test=join_off_reset``
-       checks only a core reset well after a write answered without
-       error (``CONTROL`` reads 0 and joins follow the rule again).
+     - ``+test=join_off_ring`` (extra run). A write right behind a
+       ``STATUS`` read, with 0 and 1 packets between, gets an error reply
+       in place while ``STATUS`` reads 128. A write of 1 during a core
+       reset gets an error reply in place, and writes of 1 that a core
+       reset interrupts at six offsets get a write reply with data 0.
+       Writes are sent 0 to 5 ring cycles before a ring reset, driven
+       during one, and sent in the first ring cycle after one. Each case
+       reads ``CONTROL`` back and sends a same-line pair, whose reads,
+       counters and served lines must follow the value read. The
+       flip-flop cleared by the ring-side handshake reset fails it
+       ("CONTROL write of 0 during a ring reset: CONTROL reads 0, the
+       dropped write must leave 1"), its reset left out fails it
+       ("CONTROL reads 1 after a core reset during which 1 was
+       written"), and a node that loads its held request from a request
+       that it refuses fails it ("unexpected packet c80400000000 on
+       ring_out", the write's reply to the ``STATUS`` read).
    * - D2
      - The outcome near a write was tied to the decision cycle, which no
        port shows. A miss held by a full transmit FIFO can release a
@@ -426,15 +452,24 @@ far provides.
        request, the new value for one taken after the reply or held by
        its requester's ``ORDER_DEPTH`` limit past it, the rest free
        (interface specification, section 6.3).
-     - Partly, by ``+test=join_off_traffic``. In its three held streams
-       each write is tried at every request that its window allows, and
-       exactly one placement matches the D2D reads, counters and served
-       lines each time. Its flowing-traffic part checks only the requests
-       certainly decided with the bit set and the range of
-       ``UNCOALESCED``. The window comes from the bench's own timing of
-       the ring accesses and requests, not from the stated bounds, so
-       a check of those bounds and of the single switch in flowing
-       traffic is still needed.
+     - ``+test=join_off_traffic`` for held streams, and
+       ``+test=join_off_window`` (extra run) for the stated bounds. That
+       run takes each write's bounds from the ports alone: the edge at
+       which the write request was sampled at ``ring_in``, the edge at
+       which its reply left ``ring_out``, each request's response and
+       read, and the response ``ORDER_DEPTH`` places back. A request shows
+       0 when it shares its read and 1 when it took a read of its own
+       between two users of a read of its line, and one switch per write
+       in decision order must fit every value shown within the bounds.
+       Its 16 writes in flowing traffic, where requesters 0 to 2 offer
+       beyond ``ORDER_DEPTH``, had 746 of 1,502 requests showing their
+       value and 6 made new by the ``ORDER_DEPTH`` rule alone. Two
+       directed phases hold a request on a full order queue past the
+       reply of a write that sets and of one that clears the bit. A bit
+       taken when the request enters stage P fails it ("set while a
+       request waits on a full queue: request 11 (requester 9 ...) shows
+       JOIN_OFF 0, which no single switch per write within the stated
+       bounds allows"), and it also fails ``+test=join_off_waiting``.
    * - D3
      - A write of 1 to 0x05 had no stated reply or effect, so a decode of
        ``CONTROL`` on address bit 2 alone would pass while such writes
@@ -487,12 +522,19 @@ far provides.
      - Rates hold with ``JOIN_OFF`` 0. With the bit set the rate is
        bounded by free slots and credits, misses leave in consecutive
        cycles until the FIFO fills, and over a long window the return
-       rate limits it. No rate is measured (specification, sections 3.5
-       and 10.2, interface specification, sections 2.4 and 3.2).
-     - not yet covered: no run measures a rate with the bit set, since
-       none is specified. ``+test=join_off_waiting`` checks only that,
-       with the bit set and no new credits, misses stop being decided
-       once the transmit FIFO is full.
+       rate limits it. The block reaches that rate, one request in two
+       link cycles, and the bench measures it (specification, sections
+       3.5 and 10.2, interface specification, sections 2.4 and 3.2).
+     - ``+test=join_off_rate`` (extra run). The interface
+       specification now states the rate (section 3.2). Four bursts of
+       24 distinct lines with the bit set are taken in consecutive
+       cycles, where at least 8 are required, and a steady window of
+       2,700 core cycles takes 1,200 requests in 2,400 link cycles
+       (``FIGURE join_off_request_rate_pct 100``, 44% of core cycles).
+       Stage P that lets a miss go only while stage C sends no read fails
+       it ("burst 0 with joins off: only 4 requests taken in consecutive
+       cycles, expected at least 8"). ``+test=join_off_waiting`` checks
+       that misses stop once the transmit FIFO is full.
    * - D7
      - The clock-gating rule gated every register with an enable, while
        the ``JOIN_OFF`` flip-flop has a write enable and no gate, and its
@@ -535,10 +577,20 @@ far provides.
        ``REQUESTS`` only. Its read is sent only if the link is up at the
        commit (interface specification, sections 2.3 and 5.1,
        specification, section 3.5).
-     - not yet covered: needs a link reset in each core cycle around a
-       request decided with the bit set, checking ``rsp_error``, the
-       reads and the four decision counters. The pipeline model sets the
-       bit only after the last link reset, so it does not reach the case.
+     - ``+test=join_off_link`` (extra run). A link reset in each of 41
+       half core cycles around two requests for one line with the bit
+       set, with reads held at the adapter. From the edge at which
+       ``req_ready`` falls, each request is committed with the link up
+       (read lost, ``UNCOALESCED``, ``rsp_error``), committed while it is
+       down (no read, ``REQUESTS`` only, ``rsp_error``) or decided after
+       the reset (its own read, data), and the D2D reads and the six
+       counters must match each time. Of its 82 requests, 52, 5 and 25
+       fell in these three cases. ``UNCOALESCED`` counted at a commit while the link is down
+       fails it ("link reset -3 half cycles after two requests with
+       joins off: REQUESTS 2, JOINS 0, ALLOCATIONS 0, UNCOALESCED 2,
+       RESPONSES 2, ERRORS 1, expected 2, 0, 0, 1, 2, 1"). The pipeline
+       model sets the bit only after the last link reset, so it does not
+       reach the case.
    * - D10
      - The integration notes gave the release 1.1 chain lengths as facts
        of the delivered netlist, while the committed views and the
@@ -562,10 +614,19 @@ far provides.
        effect, complete or fail, and decided while ``JOIN_OFF`` is 0
        (specification, section 3.3, interface specification, section
        2.3).
-     - Partly, by ``+test=join_off_traffic`` and the reference model
-       tests. In the stream that sets the bit and later clears it, with
-       returns held, the replay keeps the entries allocated before the
-       switch live after the clear, and the reads, counters and served
-       lines must match it. Needs an allocation directed into the access cycle of
-       the write, the bit cleared later and a same-line request that must
-       join, and an entry that fails while the bit is set.
+     - ``+test=join_off_window`` and ``+test=join_off_link`` (extra
+       runs), ``+test=join_off_traffic``, reference model tests. Two
+       streams of distinct lines, one in each core cycle, run across the
+       write that sets the bit, so that one allocation is decided in its
+       access cycle. The bit is then cleared and the first 32 lines are
+       asked for again, and exactly one switch point matches the reads,
+       counters and served lines (request 12 in both). An
+       entry allocated before the bit was set fails in a link reset
+       while it is set, its three waiters get ``rsp_error``, and after
+       the clear the line is allocated again and joined. A bank write
+       dropped when the bit is set at the commit fails the streams
+       ("set across a stream of distinct lines: REQUESTS 104, JOINS 11,
+       ALLOCATIONS 33, UNCOALESCED 60, the decisions give 104, 11, 32,
+       61"), and a decision that writes an entry with the bit set fails
+       the failed entry ("entry failed while JOIN_OFF is set: 3 D2D reads
+       of the line, expected 4").
