@@ -589,8 +589,12 @@ far provides.
        fails it ("link reset -3 half cycles after two requests with
        joins off: REQUESTS 2, JOINS 0, ALLOCATIONS 0, UNCOALESCED 2,
        RESPONSES 2, ERRORS 1, expected 2, 0, 0, 1, 2, 1"). The pipeline
-       model sets the bit only after the last link reset, so it does not
-       reach the case.
+       model reaches the case with the bit set before the last link
+       reset while no slot is pending and stage C is empty (cover
+       "uncoalesced read in C meets the link reset"): the request is
+       committed with no read and its waiter is answered from the failed
+       slot, with no error in 424,710 states. The model has no counters,
+       so counting in ``REQUESTS`` only is left to the bench.
    * - D10
      - The integration notes gave the release 1.1 chain lengths as facts
        of the delivered netlist, while the committed views and the
