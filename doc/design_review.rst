@@ -634,3 +634,77 @@ far provides.
        61"), and a decision that writes an entry with the bit set fails
        the failed entry ("entry failed while JOIN_OFF is set: 3 D2D reads
        of the line, expected 4").
+
+Release 1.2 change
+==================
+
+Release 1.2 holds clock gates and macro clock buffers to the tree
+step's slew target, gives ``scan_clk`` one buffer at its port and states
+the clock slew limit in both modes' constraints (specification, section
+8.4). The changed sections, the tree scripts and the runs r29 and r30
+were read against the requirements by a reader who had no part in the
+change, and the following table keeps the result. The fixes in the last
+two rows are not made in release 1.2, whose database passes every check,
+and they stay open in the README.
+
+.. list-table:: Findings on the release 1.2 change
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The text said that long buffer nets route below the tree step's
+       estimate. Two read far above it in run r30: ``clock_copy_net1``
+       (a ``BUFx24`` with eight loads on 64.7 um) at 36.3 ps estimated
+       and 58.0 ps routed at SS, 30.3 and 55.3 ps at FF, and
+       ``link_trunk_net1`` at 45.3 and 55.7 ps at SS, 45.0 and 57.5 ps
+       at FF. A net of that kind judged at 45 ps on the estimate would
+       route to about 67 ps.
+     - serious
+     - The text now gives these figures, and the 10 ps margin is stated
+       for gate nets only. The tree is not changed in release 1.2, which
+       meets the limit by 2.0 ps at SS and 2.5 ps at FF. The fix, to
+       judge clock nets on the tree step's global route and at the worse
+       of SS and FF, needs a new full run.
+     - The clock-tree script on every run, which fails at 60 ps at any
+       corner (runs r29 and r30 passed it)
+   * - S2
+     - The record said that the constraints' clock-path limit makes the
+       sign-off command's electrical check hold every corner to 60 ps.
+       The installed timer ignores ``-clock_path`` limits: on run r30's
+       database at SS, a 1 ps clock-path limit on every clock gave no
+       violator, while a 1 ps data-path limit on every clock flagged the
+       data pins.
+     - moderate
+     - The text says that the project's clock-tree script is the check,
+       as the requirements ask where the SDC limits clock-path slew. The
+       limit stays in the SDC.
+     - The clock-tree script in ``make signoff-checks`` and ``make
+       eco-signoff-checks``
+   * - S3
+     - A later ECO that adds a flip-flop to a gated group has no slew
+       headroom, since each gate takes the weakest size that meets the
+       target. ``g_queue[7].read_clk`` (``ICGx1``, RVT, 3.16 fF) reads
+       51.5 ps at SS, and one more flip-flop (about 0.85 fF) would put it
+       near 60 ps. Only ``ICGx1`` RVT to SLVT keeps the footprint, and
+       an ``ICGx5`` has no larger size.
+     - moderate
+     - Not fixed. The integration notes and the README list it. The
+       ``JOIN_OFF`` ECO adds its flip-flop to a buffer-driven leaf, whose
+       slew it did not raise.
+     - The clock-tree script on the ECO database (run r30, 58.0 ps)
+   * - S4
+     - The slew loop stops after six rounds without judging the last
+       round's changes, skips a ``BUFx24`` fed by a clock multiplexer
+       without a message, and never judges the macro buffers, the
+       ``scan_clk`` port buffer, the scan leg repeaters or the ``BUFx2``
+       delay buffers ahead of gates.
+     - minor
+     - Not fixed. Each of these nets is judged by the clock-tree script
+       after routing, and in run r30 the worst of them read 47.9 ps (a
+       line-store write root).
+     - The clock-tree script

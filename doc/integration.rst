@@ -592,12 +592,12 @@ The committed views are those of release 1.2, committed from run r29 in
 commit 736d5a5. Run r29 started from release 1.0.1's placed database,
 the same byte for byte as that of a clean run, and built the tree and
 every later stage at the Makefile's thread counts (8, and 12 for
-detailed routing). Its sign-off failed ``rebuilt`` only, because the
-views in the repository were still release 1.0.1's, and the same check
-passed on all four views once run r29's were committed. For release
-1.0.1 a clean ``make signoff`` at these thread counts gave the committed
-views byte for byte (runs r27 and r28 against run r26). A clean run has
-not yet been compared with release 1.2's views. Detailed routing at
+detailed routing). Run r30, a clean ``make signoff`` of 736d5a5 at
+these thread counts, built the same global-route, routed and final
+databases byte for byte, and views equal to the committed ones apart
+from the date line of each SPEF, so its ``rebuilt`` check passed on
+all four views. For release 1.0.1, runs r27 and r28 gave run r26's
+views in the same way. Detailed routing at
 another thread count was not tried and may give another route, which
 moves Liberty figures by about 1 ps and leaves the abstract as it is,
 since the abstract depends on the outline and the pins only.
@@ -606,10 +606,12 @@ since the abstract depends on the outline and the pins only.
 ===============
 
 Release 1.2 is run r29's database and the views committed from it
-(commit 736d5a5). The sign-off command passed every check in both modes
-at every corner but ``rebuilt`` (29 passed), which failed only because
-the committed views were still release 1.0.1's. With run r29's views
-committed, ``rebuilt`` passed 4 of 4. Every project script passed: the
+(commit 736d5a5), and run r30, a clean ``make signoff`` of that commit,
+built the same database and signed it off: ``SIGNOFF PASS sanok_rcu:
+30 passed``, with ``rebuilt`` 4 of 4 against the committed views, and
+``make signoff-checks: every check passed``. On run r29 the sign-off
+command had failed only ``rebuilt``, since the committed views were
+still release 1.0.1's. Every project script passed: the
 scan shift simulation of the final netlist (16 of 16 chains), the reset
 simulation of the RTL (6 of 6 outputs), the floorplan and scan check (6
 of 6 items), the SLVT share (10.63% of cells), the hold cells (3.86% of
@@ -672,6 +674,15 @@ traced the GDS's metal and vias to the cells' pins without extracting
 devices. Equivalence was checked in functional mode only, without the
 ``scan_out`` outputs, and the chains are covered by the scan shift
 simulation of the final netlist instead.
+
+The clock trees meet the 60 ps slew limit with little margin on long
+buffer nets (58.0 ps at SS and 57.5 ps at FF, design review, row S1),
+and each clock gate has the weakest size that meets the tree step's
+target. An ECO that adds flip-flops to a gated group must judge that
+gate's slew again, and only an ``ICGx1`` keeps its footprint when it is
+upsized (design review, row S3). The timer ignores the constraints'
+clock-path slew limit, so the clock-tree script, not the sign-off
+command, judges it (row S2).
 
 14 Releases and views
 =====================

@@ -1249,8 +1249,10 @@ FF in both modes. The constraints of both modes state the limit
 The tree step holds each clock driver to 50 ps at SS on its own
 placement estimate, at its output and at every load, and leaves 10 ps
 for the routed wires. On release 1.0.1's database (run r28) the routed
-slew of the gate nets read at most 4.3 ps above that estimate, and the
-long buffer nets read less than it. In that release only buffers were
+slew of the 608 gate nets read at most 4.6 ps above that estimate. Long
+buffer nets can read more: in run r30 a ``BUFx24`` net of eight loads
+on 64.7 um read 21.7 ps above it at SS, and a link trunk 12.5 ps above
+it at FF. In that release only buffers were
 held to the rule, and every pin over 60 ps at SS sat on a driver that
 the rule did not reach: 35 clock gates (up to 71.7 ps), the 12 macro
 clock buffers (84.8 ps) and the ``scan_clk`` port (68.2 ps). Each was
@@ -1285,6 +1287,11 @@ input beside it, and ``scan_clk``, which fed the root buffer and its two
 copies 51 um away, drives one ``BUFx12f`` at its port. Under this rule
 the routed block of run r29 reads 58.0 ps worst at SS, at a leaf input
 of the tree builder's, and 51.5 ps at the registers' clock pins.
+
+The timer ignores clock-path slew limits, so the sign-off command's
+electrical check does not apply the constraints' 60 ps to the trees.
+``scripts/clock_tree_report.py`` reads the slew at every tree pin at
+SS, TT and FF in both modes and fails ``make signoff`` where one is over.
 
 9 Budgets
 =========

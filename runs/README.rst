@@ -112,6 +112,15 @@ r29   1d38351 with the       sign-off   +12.4        0            +33.9     +7.0
       tree step's slew rule  (tree      (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
       from r28's placement   step to                              off)      shift            0 DRC   3.86%
                              checks)
+r30   736d5a5 (make          sign-off   +12.4        0            +33.9     +7.0   0         0       339.9 um2
+      signoff), release      (release   (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
+      1.2 and its ECO        1.2 and                              off)      shift            0 DRC   3.86%; ECO
+                             ECO)                                                                    25 added,
+                                                                                                     0 moved
+r31   20ba309, ECO           ECO        +12.4        0            +33.9     +7.5   0         0       25 cells
+      sign-off with the      sign-off   (sign-off)   (sign-off)   (sign-    FF               router  added, 0
+      release 1.1.1 bench                                         off)                               moved
+      on r29's ECO
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -160,8 +169,8 @@ stopped in the same pass. Each row's record follows below.
 * ``r27_release_1_0_1.rst``: run r27, the clean ``make signoff`` of release 1.0.1, the same database as run r26's
 * ``r27_join_off_eco.rst``: the release 1.1 ECO on release 1.0.1's database, the cause of the first run's setup miss, routing only the change, and its sign-off
 * ``r28_release_1_1.rst``: why the sign-off counted 184 rerouted nets, the route step that keeps release wires (run r27f), and run r28, the clean ``make signoff`` of release 1.0.1 and the release 1.1 ECO
-* ``r29_clock_slew_rule.rst``: why release 1.0.1's clock trees missed 60 ps of slew at SS, the tree step's slew rule, and run r29, its full run from release 1.0.1's placement
-* ``releases.rst``: releases 1.0, 1.0.1 and 1.1, the runs that signed them off, the flow's repeatability and run times, and the RTL changes since the freeze
+* ``r29_clock_slew_rule.rst``: why release 1.0.1's clock trees missed 60 ps of slew at SS, the tree step's slew rule, run r29, its full run from release 1.0.1's placement, run r30, the clean ``make signoff`` of release 1.2 and its ECO, and run r31, the ECO's sign-off with the release 1.1.1 bench
+* ``releases.rst``: releases 1.0, 1.0.1, 1.1, 1.1.1 and 1.2, the runs that signed them off, the flow's repeatability and run times, and the RTL changes since the freeze
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),
 ``sanok_rcu_r06.png`` (run r06, global routing), ``sanok_rcu_r09.png``,

@@ -1,13 +1,14 @@
-========================================================
-Runs r29 and r30: clock trees built to 60 ps slew at SS
-========================================================
+=========================================================
+Runs r29 to r31: clock trees built to 60 ps slew at SS
+=========================================================
 
 Release 1.0.1 met the clock slew limit of 60 ps at TT, where the locked
 limits set it, but not at SS, where the requirements ask the tree to be
 built to meet it. At SS its core tree read 84.8 ps at 364 of 13,229 tree
 pins and its scan clock legs 68.2 ps at 3 of 24 (runs r26 to r28). This
 record gives the cause, the rule that the tree step now follows, the
-trial of that rule (run r29) and the clean run of one commit (run r30).
+trial of that rule (run r29), the clean run of one commit (run r30) and
+the ECO's sign-off with the release 1.1.1 bench (run r31).
 
 1 Cause
 =======
@@ -81,11 +82,15 @@ at the estimate and the group rule stay as they were. The tree step
 
 The value ``release`` of ``CLOCK_TREE_RULE`` builds release 1.0.1's
 tree. Both modes' constraints now state the limit
-(``set_max_transition -clock_path 60``), so that the sign-off command's
-electrical check holds every corner to it as well. The flow SDC sources
-the functional one, and synthesis to global routing with the new
-constraints gave run r29's global-route database byte for byte (section
-3), so the constraint changes nothing that the flow builds.
+(``set_max_transition -clock_path 60``). The installed timer ignores
+clock-path limits: on run r30's database at SS a 1 ps clock-path limit
+on every clock gave no violator, while a 1 ps data-path limit flagged
+the data pins. The sign-off command's electrical check therefore does
+not judge the clock paths against it, and the project's clock-tree
+script, which the requirements name for this, is the check. The flow
+SDC sources the functional one, and synthesis to global routing with
+the new constraints gave run r29's global-route database byte for byte
+(section 3), so the constraint changes nothing that the flow builds.
 
 3 Run r29
 =========
@@ -150,11 +155,69 @@ x4, x5                               10, 50            20, 53
 ===================================  ================  ================
 
 The worst tree pin at SS is now the input of a tree-builder leaf behind
-``clock_copy_1`` (a ``BUFx24`` with eight loads on 37.8 fF), which read
-the same 58.0 ps in release 1.0.1. Its buffer rule ran its six rounds
-with changes in the last one in both runs, so that net keeps 2 ps of
-margin only.
+``clock_copy_1`` (a ``BUFx24`` with eight loads on 37.8 fF and 64.7 um
+of wire), which read the same 58.0 ps in release 1.0.1. The tree step's
+estimate gave that net 36.3 ps at SS, so its routed slew came 21.7 ps
+above it. The link tree's ``link_trunk_net1`` came 10.4 ps above the
+estimate at SS and 12.5 ps at FF, where it reads 57.5 ps. The 10 ps
+margin of the rule therefore holds for gate nets, which read at most
+4.6 ps above the estimate, but not for long buffer nets, which keep 2.0
+and 2.5 ps of margin only (design review, row S1).
 
 The ECO stage of release 1.1 on run r29's database found and proved
 four cut points, and its route step rerouted two release nets and left
 no router marker. Its sign-off is given with run r30's in section 4.
+
+4 Run r30
+=========
+
+Run r30 was ``make signoff NUM_CORES=8 ROUTE_CORES=12`` on a clean clone
+of 736d5a5 with an empty build folder, and nothing was pulled into the
+clone until it ended. Its placed database equals release 1.0.1's, and
+its global-route, routed and final databases equal run r29's, byte for
+byte. Its views equal those committed from run r29, apart from the date
+line of each SPEF. The release's part ended::
+
+  SIGNOFF PASS sanok_rcu: 30 passed; not applicable: frozen, antenna, levels, faults
+  make signoff-checks: every check passed
+
+The ECO's part found the same four cut points, and its route step
+rerouted the same two release nets (``_00132_`` and ``_44733_``, neither
+a clock net) with no router marker left. Its netlist, routed and final
+databases equal those of run r29's ECO byte for byte, and so do its
+views, apart from the date line of each SPEF. It ended::
+
+  SIGNOFF PASS sanok_rcu_eco: 31 passed; not applicable: antenna, levels, faults
+  make eco-signoff-checks: every check passed
+  make signoff: release and ECO signed off
+
+The ECO added 25 cells, moved none and rerouted 50 nets by the sign-off
+count (release 1.1: 53), and kept every slack of the release: setup
++12.4 ps at SS, hold +7.5 ps at FF in both modes. Every project script
+passed on its database, the clock-tree script with 45 items and 58.0 ps
+worst at SS. The run took 2 h 55 min: 1 h 57 min for the release with
+its sign-off and checks (detailed routing 46 min at 12 threads, 23.5 GB
+at most) and 58 min for the ECO (its route 16.0 min). CI
+(``.ci/run`` on a clean clone with an empty home folder, 6 threads)
+passed 9 of 9 at 20ba309 in 27 min.
+
+5 Release 1.1.1 bench (run r31)
+===============================
+
+The review of the release 1.1 change left bench cases open (rows D1,
+D2, D6, D7, D9 and D11). Four extra runs of the ECO's bench, the
+``JOIN_OFF`` flip-flop in the reset simulation and a pipeline model that
+reaches a link reset with the bit set now cover them (design review,
+rows D1 to D11). They change no RTL and no layout. Release 1.1's own
+database reads 84.8 ps of clock slew at SS, which both modes'
+constraints now forbid, so run r31 ran ``make eco-signoff-checks`` at
+20ba309 on run r29's ECO database, which is the database that run r30's
+ECO part builds::
+
+  SIGNOFF PASS sanok_rcu_eco: 31 passed; not applicable: antenna, levels, faults
+  make eco-signoff-checks: every check passed
+
+Coverage stayed at 100% of lines and branches, and the benches caught 29
+of 30 mutants and 20 of 20 in control logic, with the same survivor as
+before. Run r30 itself ran the ECO's sign-off with release 1.1's bench,
+since its commit is older than the new runs.

@@ -5,7 +5,7 @@ Sanok-RCU releases
 1 Releases
 ==========
 
-The block has had three releases. The following table names the run
+The block has had four releases. The following table names the run
 that signed off each, its commit and the records that give its runs.
 
 =======  ===============  ===========================  ========================  ==============================
@@ -14,15 +14,37 @@ Release  Signed off by    Commit                       Committed views          
 1.0      run r21          bbd3434                      none, replaced by 1.0.1   ``r20_release_run.rst``
 1.0.1    run r27, and     588d90a                      ``views/``, from run r26  ``r27_release_1_0_1.rst``
          again run r28                                 (fa9bc54)
-1.1      run r28          2ead20f, brought to dce94c2  ``views/eco/``, from run  ``r27_join_off_eco.rst``,
-                          during the run               r27f (9a01ad2)            ``r28_release_1_1.rst``
+1.1      run r28          2ead20f, brought to dce94c2  none, replaced by 1.2     ``r27_join_off_eco.rst``,
+                          during the run                                         ``r28_release_1_1.rst``
+1.2      run r30          736d5a5                      ``views/``, from run r29  ``r29_clock_slew_rule.rst``
+                                                       (736d5a5)
+1.2 ECO  run r30          736d5a5                      ``views/eco/``, from run  ``r29_clock_slew_rule.rst``
+                                                       r29's ECO (736d5a5)
 =======  ===============  ===========================  ========================  ==============================
 
-Release 1.0.1 replaces release 1.0. Release 1.1 is a functional ECO on
-release 1.0.1's routed database, so both are current and the second is
+Release 1.0.1 replaced release 1.0, and release 1.2 replaces releases
+1.0.1 and 1.1 (section 4). The ECO of release 1.1 is made again on
+release 1.2's routed database, so both are current and the second is
 built from the first.
 
-Run r28 was ``make signoff NUM_CORES=8 ROUTE_CORES=12`` on a clean clone
+Run r30 was ``make signoff NUM_CORES=8 ROUTE_CORES=12`` on a clean clone
+of 736d5a5 with an empty build folder, and nothing was pulled into the
+clone until it ended. It built release 1.2 and then its ECO, and ended
+``make signoff: release and ECO signed off`` after 2 h 55 min. Its
+verdicts are given in the following table.
+
+=======  ========================================  ==================================================  ===================================
+Release  Database                                  Sign-off command                                    Project scripts
+=======  ========================================  ==================================================  ===================================
+1.2      ``build/sanok_rcu/results/6_final.odb``   ``SIGNOFF PASS sanok_rcu: 30 passed``, ``rebuilt``  ``make signoff-checks: every check
+                                                   4 of 4 against the views committed in 736d5a5       passed``
+1.2 ECO  ``build/eco/results/6_final.odb``         ``SIGNOFF PASS sanok_rcu_eco: 31 passed``,          ``make eco-signoff-checks: every
+                                                   ``rebuilt`` 4 of 4 against the views committed in   check passed``
+                                                   736d5a5, 25 cells added, 0 moved, 50 nets rerouted
+=======  ========================================  ==================================================  ===================================
+
+Run r28 signed off releases 1.0.1 and 1.1, which release 1.2 replaces.
+It was ``make signoff NUM_CORES=8 ROUTE_CORES=12`` on a clean clone
 with an empty build folder. It built release 1.0.1 and then the release
 1.1 ECO on its database, and ended ``make signoff: release and ECO
 signed off`` after 3 h 52 min. The clone was taken at 2ead20f and
@@ -60,7 +82,7 @@ The flow of release 1.0.1 differs from that of release 1.0 in four
 changes:
 
 * the global-route database is rebuilt from its DEF before detailed
-  routing, so that a rebuild repeats the route (section 4),
+  routing, so that a rebuild repeats the route (section 5),
 * the abstract obstructs the occupied layers whole,
 * the write-clock leaves of the link tree are lighter (cdbf616),
 * a repeater drives each long scan clock leg (01e7a22).
@@ -150,7 +172,63 @@ Core scan chains                    13 of 688, one of 687                14 of 6
 Static IR drop, VDD / VSS           1.174% / 1.456%                      1.174% / 1.456%
 ==================================  ===================================  ===================================
 
-4 Repeatability and run times
+4 Release 1.2
+=============
+
+Release 1.2 is release 1.0.1 with its clock trees built to the clock
+slew limit of 60 ps at SS as well as at TT and FF. Release 1.0.1 met the
+limit at TT, where the locked limits set it, and read 84.8 ps at SS on
+its core tree and 68.2 ps on its scan clock legs. The tree step's slew
+rule (``CLOCK_TREE_RULE = slew``, the default) sizes clock gates and
+macro clock buffers by their own slew at SS and gives ``scan_clk`` one
+buffer at its port, and both modes' constraints state the limit
+(specification, section 8.4). The RTL, synthesis, floorplan and
+placement are release 1.0.1's, and the placed database is the same byte
+for byte. Record r29 gives the cause and the rule.
+
+Run r29 tried the rule from release 1.0.1's placement, and its views
+were committed in 736d5a5. Run r30, the clean ``make signoff`` of that
+commit, built the same global-route, routed and final databases byte for
+byte and the same views, apart from the date line of each SPEF. The ECO
+of release 1.1 was made again on the new database by the same stage,
+with its configuration, ``[frozen]`` table and targets unchanged. The
+following table compares release 1.2 with release 1.0.1, from the
+sign-off command and the project's scripts.
+
+==================================  ===================================  ===================================
+Figure                              Release 1.0.1 (run r28)              Release 1.2 (runs r29 and r30)
+==================================  ===================================  ===================================
+Clock slew at SS, every tree pin    84.8 ps, 364 core pins over; scan    58.0 ps, none over; scan clock legs
+                                    clock legs 68.2 ps, 3 over           38.2 ps
+Clock slew at TT and FF             56.4 and 58.8 ps                     55.0 and 57.5 ps
+Setup at SS, functional             +15.4 ps                             +12.4 ps
+Hold, functional, SS / TT / FF      +28.8 / +18.7 / +5.0 ps              +29.9 / +18.0 / +7.5 ps
+Hold, shift, SS / TT / FF           +28.8 / +18.7 / +5.0 ps              +29.9 / +18.0 / +7.0 ps
+Core insertion and skew at SS       328.9 and 63.5 ps                    330.4 and 62.9 ps
+Macro clock lead at SS              26.6 ps (core), 20.3 ps (link)       24.5 ps (core), 22.3 ps (link)
+Hold-cell area                      3.87%, 340.9 of 8,810.7 um2          3.86%, 339.9 of 8,815.6 um2
+SLVT share                          10.67% of 61,341 cells               10.63% of 61,359 cells
+Static IR drop, VDD / VSS           1.174% / 1.456%                      1.176% / 1.459%
+Clock power (sign-off)              8.77 mW of 97.9 mW                   8.89 mW of 98.0 mW
+Detailed route                      0 violations after pass 5, 64 min    0 violations after pass 16, 46 min
+ECO cells added, moved              25, 0                                25, 0
+ECO nets rerouted                   53                                   50
+==================================  ===================================  ===================================
+
+Release 1.1.1 adds bench cases only, for the review rows D1, D2, D6,
+D7, D9 and D11 of the release 1.1 change: four extra runs of the ECO's
+bench, the ``JOIN_OFF`` flip-flop in the four-state reset simulation on
+the patched RTL and on the ECO database, and a pipeline model that
+reaches a link reset with the bit set. The RTL, database and views are
+those of the ECO, and CI now runs the patched copy's design and bench
+checks. Release 1.1's own database reads 84.8 ps of clock slew at SS,
+which the constraints now forbid, so the new bench was signed off on
+release 1.2's ECO database, run r29's: ``make eco-signoff-checks`` at
+20ba309 ended ``SIGNOFF PASS sanok_rcu_eco: 31 passed`` and ``make
+eco-signoff-checks: every check passed`` (run r31), with coverage at
+100% of lines and branches and mutants at 29 of 30 and 20 of 20.
+
+5 Repeatability and run times
 =============================
 
 A clean run repeats the release exactly. Two clean runs of release 1.0
@@ -168,8 +246,12 @@ every other stage to 8. Other thread counts were not tried. The LEF
 abstract obstructs the layers that the block uses over the whole layout,
 so it does not follow the routing.
 
-The run times of run r28 are given in the following table. Other jobs
-loaded the machine for the run's first two hours.
+Run r30 repeated runs r29 and r29's ECO in the same way, so release
+1.2's databases and views have been built twice with the same result.
+
+The run times of runs r28 and r30 are given in the following table.
+Other jobs loaded the machine for run r28's first two hours and for run
+r30's first hour and a half.
 
 =========================================  ============  ===============  ===========================
 Part                                       Time          Threads          Note
@@ -179,11 +261,17 @@ release 1.0.1, with sign-off and checks    2 h 48 min    8, 12 for        detail
 release 1.1 resynthesis, ECO stage,        63 min        8                ECO route 18.7 min
 sign-off and checks
 whole ``make signoff``                     3 h 52 min    as above
+release 1.2, with sign-off and checks      1 h 57 min    8, 12 for        run r30, detailed routing
+                                                         detailed route   46 min, 23.5 GB at most
+release 1.2 ECO, with resynthesis,         58 min        8                run r30, ECO route 16.0 min
+sign-off and checks
+whole ``make signoff`` of release 1.2      2 h 55 min    as above         run r30
 =========================================  ============  ===============  ===========================
 
-CI ran for 17 to 40 minutes at 3 to 8 threads.
+CI ran for 17 to 40 minutes at 3 to 8 threads, and for 27 minutes at 6
+threads at 20ba309 with the ECO's design and bench checks added.
 
-5 RTL freeze
+6 RTL freeze
 ============
 
 The RTL and the testbench's checks are frozen from commit dcb1c19 (RTL)
@@ -225,7 +313,7 @@ after its done flag, so the return latency is 2 link plus 8 core cycles
 at most. That change was read against the requirements, and the review
 table keeps four findings on the specification's text (R1 to R4).
 
-6 Routing ECO removed
+7 Routing ECO removed
 =====================
 
 The routing ECO stage (``make eco``, with ``flow/eco_route.tcl``)
