@@ -2,7 +2,7 @@ join_off_doc.patch
 Document part of the release 1.1 change (joins disabled by a register bit)
 
 diff --git a/doc/integration.rst b/doc/integration.rst
-index f78ad62..667cded 100644
+index c18e5b3..1e40aea 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -236,12 +236,29 @@ static input ``ring_node_id``. Packets pass through it with one
@@ -296,7 +296,7 @@ index 0acb227..bf1e413 100644
 +   * - A write of ``CONTROL`` whose reply a ring reset loses
 +     - ``JOIN_OFF`` holds either value until the next write of ``CONTROL``
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 5f9334d..d319a78 100644
+index d95769c..6c865b3 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -256,11 +256,12 @@ bank word           otherwise                                        word bits 3
@@ -431,7 +431,7 @@ index 5f9334d..d319a78 100644
  ==================================  ===========================  ============================================
  
  7 Floorplan
-@@ -1449,8 +1499,9 @@ head-ready registers, which are in the response loop of section 9.1.
+@@ -1456,8 +1506,9 @@ head-ready registers, which are in the response loop of section 9.1.
  10.2 Sustained rates
  --------------------
  
@@ -443,7 +443,7 @@ index 5f9334d..d319a78 100644
  
  * Requests. Each stage holds one request, each bank takes one read and
    one write in each cycle, and the queues, the free list and the transmit
-@@ -1469,3 +1520,12 @@ allocation to free, of 256 ns. The requesters can keep 32 x
+@@ -1476,3 +1527,12 @@ allocation to free, of 256 ns. The requesters can keep 32 x
  ``ORDER_DEPTH`` = 320 reads outstanding at 10, which sustains the full
  request rate for a mean time from request to response of up to 320 /
  1.125 GHz = 284 ns (171 ns at 6, 341 ns at 12).
