@@ -101,8 +101,9 @@ with ``CLOCK_TREE_RULE=slew``: ``make cts grt route final views`` and
 then ``make signoff-checks``, and ``make join-off-eco`` on its final
 database. At the tree step, no clock net read over 50 ps at SS on the
 step's own estimate (release 1.0.1's tree step: 132 nets over 50 ps, 46
-over 60 ps). The gate rule moved 61 gates in its first round and 74 in
-the arrival sizing's first round::
+over 60 ps). The slew rule upsized 61 drivers in its first round
+(release 1.0.1's rule: 7 buffers), and 74 more after the arrival
+sizing's first round::
 
   Clock drivers against slew, round 0: 61 drivers upsized, 0 copied, 0 gates at their largest size
   Core gate sizes, round 0: mean 299.1 ps, 254.2 to 332.3 ps at SS, 140 gates resized
@@ -111,6 +112,9 @@ the arrival sizing's first round::
 
 Global routing had no overflow and repaired setup to +21.0 ps (release
 1.0.1: +24.6 ps), and the router reached 0 violations in 41 minutes.
+A second build from synthesis to global routing, with the constraints
+that state the clock-path limit, gave release 1.0.1's placed database
+and run r29's global-route database byte for byte.
 The constraints of both modes stated the clock-path limit from routing
 on. The sign-off command passed every check except ``rebuilt``, since
 the committed views were still release 1.0.1's, and the same check with
