@@ -719,7 +719,19 @@ marker. The ECO's sign-off configuration passed every check
 nets rerouted by its count (at most 100), a worst setup slack of
 +12.4 ps at SS and a worst hold slack of +7.5 ps at FF in both modes.
 Every project script passed on the ECO's database, and the reset
-simulation also on the patched RTL.
+simulation also on the patched RTL. Run r30, a clean ``make signoff`` of
+736d5a5, built the same ECO databases and views byte for byte, apart
+from the date line of each SPEF, and signed off both releases.
+
+Release 1.1.1 adds bench cases only, for the review of the ``JOIN_OFF``
+change: four extra runs of the ECO's bench, the ``JOIN_OFF`` flip-flop
+in the reset simulation on the patched RTL and on the ECO's netlist, and
+a pipeline model that reaches a link reset with the bit set. Its RTL,
+database and views are the ECO's. Release 1.1's own database breaks the
+clock slew limit at SS, so the new bench was signed off on release
+1.2's ECO database by run r31, ``make eco-signoff-checks`` at commit
+20ba309 (``SIGNOFF PASS sanok_rcu_eco``, 31 checks, and every project
+script passed).
 
 Releases 1.0.1 and 1.1 are replaced by release 1.2 and its ECO. The
 following table gives where their databases came from.
