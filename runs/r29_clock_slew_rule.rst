@@ -112,6 +112,14 @@ sizing's first round::
 
 Global routing had no overflow and repaired setup to +21.0 ps (release
 1.0.1: +24.6 ps), and the router reached 0 violations in 41 minutes.
+A session of its own on the global-route database, with the flow's
+layer adjustments and global-route parasitics, read 42 clock nets over
+50 ps at SS and two over 60 ps, both slot-table gates that drive leaf
+buffers (``g_slot[118]`` at 61.5 ps and ``g_slot[44]`` at 60.9 ps). Since
+the same kind of net had routed below its estimate in release 1.0.1, the
+run went on, and they routed at 49.7 and 36.8 ps. That session read
+``clock_copy_net1`` at 58.0 ps, as it routed. Skew was not measured at
+global routing.
 A second build from synthesis to global routing, with the constraints
 that state the clock-path limit, gave release 1.0.1's placed database
 and run r29's global-route database byte for byte.
