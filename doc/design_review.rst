@@ -229,9 +229,11 @@ who had no part in the change, and the following table keeps the result.
        error responses and the drain of a full queue were one cycle per
        entry short.
      - moderate
-     - The specification and the interface specification give 35 and
-       about 350 core cycles (specification, section 3.8, interface
-       specification, section 5.1).
+     - The interface specification, section 5.1, gives up to 36 core
+       cycles, plus one for each response to another requester that
+       leaves between them, and about 36 x ``ORDER_DEPTH`` core cycles
+       for a full queue. The specification, section 3.8, derives it with
+       the grant cycle.
      - ``+test=link_reset``; no bench check measures the spacing
    * - R3
      - A completion in the cycle of a pop that exposes its slot as head

@@ -205,9 +205,8 @@ for more than 10 responses. Its responses arrive in its request order and
 carry its tag. The block does not require tags to be unique. A response
 with ``rsp_error`` set carries no data and means that the read was lost
 in a link reset. After a link reset, the error responses of one
-requester for reads queued before it can leave up to 34 core cycles
-apart, so a requester with 10 reads lost may wait about 340 core cycles
-for the last of them (specification, section 3.8).
+requester leave at the spacing given in the interface specification,
+section 5.1.
 
 6 D2D adapter and credits
 =========================

@@ -357,8 +357,10 @@ before the reset can still fail. A completion that the core takes in the
 cycle in which it sees the reset still completes its slot. Slots that the
 core side has already completed are not affected. Every waiter of one
 slot gets the same outcome. Error responses to one requester can leave
-up to 35 core cycles apart, so a full queue of ``ORDER_DEPTH`` failed
-reads drains within about 350 core cycles.
+up to 36 core cycles apart, plus one cycle for each response to another
+requester that leaves between them, so a full queue of ``ORDER_DEPTH``
+failed reads drains within about 36 x ``ORDER_DEPTH`` core cycles when
+no other requester has responses waiting.
 ``req_ready`` stays low from the cycle in which the core side sees the
 reset until it sees its end. The credit count starts again from 0. A link
 reset during the drain that follows a core reset ends the drain, since

@@ -452,11 +452,14 @@ queue's read pointer has not moved since. A push never writes the head
 entry of a queue that is not empty, and a queue empties only by a pop,
 which moves the pointer, so the flag set is always that of the entry
 that was read. An entry whose slot failed after its push has its done
-flag within 34 core cycles of becoming head and its head-ready flag one
-cycle later. After a link reset, each entry that was queued before it
-waits for the sweep in turn, so a requester's error responses for those
-entries leave up to 35 core cycles apart, and a full queue of 10 entries
-takes up to about 350 core cycles.
+flag within 34 core cycles of becoming head, its head-ready flag one
+cycle later and its grant at the edge after that. The worst case is a
+head that the sweep read in the cycle before the pop that exposed it,
+which is served 36 cycles after that pop. While its flag is set, the
+arbiter may first serve every other requester with a ready head, one
+cycle each (section 3.9). After a link reset, each entry that was queued
+before it waits for the sweep in turn, which gives the spacing of error
+responses in the interface specification, section 5.1.
 
 The arbiter reads a head-ready flag that each queue keeps in a register
 of its own. At every edge the flag is loaded from the queue's registers
