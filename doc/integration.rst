@@ -189,15 +189,16 @@ requests for it with an error reply.
 5 Requesters and ORDER_DEPTH
 ============================
 
-``ORDER_DEPTH`` is the number of reads that one requester may keep
-outstanding, from the edge at which the request is taken to the cycle of
-its response. It is 10 (specification, section 1.2), and the delivered
-views are built for that value only.
+``ORDER_DEPTH`` is the depth of each requester's order queue. It is 10
+(specification, section 1.2), and the delivered views are built for that
+value only.
 
-Each requester must keep at most 10 reads outstanding. The block enforces
-the limit by holding the request in its pipeline, but that stops the
-request port for all 32 requesters until the requester's oldest read has
-been answered, so a requester that exceeds it slows the others.
+A requester should keep at most 10 reads outstanding, counted from the
+edge at which the request is taken to the cycle of its response. More
+are allowed. The block counts from the decision to the grant (interface
+specification, section 2.4) and holds the request in its pipeline, which
+stops the request port for all 32 requesters until that requester's
+oldest response is granted.
 
 The response port has no ready. A requester must accept a response in
 any core cycle, and with at most 10 reads outstanding it never needs room
