@@ -428,18 +428,23 @@ Every packet that is not a request with ``node`` equal to
 ``ring_node_id`` is forwarded unchanged, one ``clk_ring`` cycle after it
 arrived. A request for this node is taken out of the ring, and its reply
 leaves later with kind 2 or 3, this node's number, the same address and,
-for a read, the data. A write reply and every error reply carry data 0. A reply leaves in the first cycle in which no
-packet is forwarded.
+for a read, the data. A write reply and every error reply carry data 0.
+A reply leaves in the first cycle in which no packet is forwarded, and
+no earlier than five ``clk_ring`` cycles after its request arrived,
+counted as the forwarding delay of one cycle is.
 
-The node holds one access at a time. A request for this node that
-arrives while an access is in progress, or while the core is in reset,
-is turned into an error reply in place: it leaves one cycle later as the
-matching reply kind with ``error`` set and data 0. The core reset is seen
-on the ring side up to three core edges and three ring edges after the
-pin changes, and a request that arrives within that window may get
-either outcome. An access that a core
-reset interrupts is answered with an error reply in the same way, once
-the ring side has seen the reset.
+The node holds one access at a time. An access is in progress from the
+cycle in which its request arrives to the cycle before the one in which
+its reply leaves. A request for this node that arrives while an access
+is in progress, or while the core is in reset, is turned into an error
+reply in place: it leaves one cycle later as the matching reply kind
+with ``error`` set and data 0. A request for this node that arrives in
+the cycle in which a reply leaves is taken. The core reset is seen on
+the ring side up to three core edges and three ring edges after the pin
+changes, and a request that arrives within that window may get either
+outcome. An access that a core reset interrupts gets an error reply of
+its kind with data 0, which leaves as any reply does once the ring side
+has seen the reset.
 
 6.3 Registers
 -------------
