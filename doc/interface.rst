@@ -309,9 +309,11 @@ A read leaves as one cycle of ``d2d_tx_valid`` with its slot on
 the order in which their requests were decided. Each read spends one
 transmit credit. The credit count is 0 after a link reset, and each cycle
 in which ``d2d_tx_credit`` is high adds one. The adapter may hold at most
-63 credits unspent. Without a credit no read leaves. ``d2d_tx_slot`` and
-``d2d_tx_addr`` keep their values while ``d2d_tx_valid`` is low, and are
-zero after a link reset.
+63 credits unspent. Without a credit no read leaves. A credit can pay
+for a read from the third link cycle after the one in which
+``d2d_tx_credit`` returned it. ``d2d_tx_slot`` and ``d2d_tx_addr`` keep
+their values while ``d2d_tx_valid`` is low, and are zero after a link
+reset.
 
 4.2 Receive
 -----------
