@@ -471,7 +471,7 @@ cleared by a core reset.
    * - 0x01
      - ``STATUS``
      - RO
-     - bits 7:0 free slots (0 to 128), bit 8 link in reset, bit 9 draining after a core reset
+     - bits 7:0 free slots (0 to 128), bit 8 link in reset, bit 9 draining after a core reset, both as the core side sees them (section 5)
    * - 0x02
      - ``SCRATCH``
      - RW
