@@ -330,11 +330,12 @@ following table.
      - ``set_max_delay -ignore_clock_latency`` 0.8889 ns and
        ``set_false_path -hold`` between core and link and between core
        and ring
-     - the same
+     - timed as ordinary ``scan_clk`` paths, with the hold checks from
+       one domain's registers to another domain's D pins removed
    * - reset inputs
      - bounded at the period of the clock that samples each, hold
        removed
-     - the same
+     - bounded at 3 ns, hold removed
    * - derates
      - 5% early and late on cells and nets, 10% on the macros
      - the same

@@ -708,14 +708,21 @@ is qualified by one.
      - own domain
      - reset synchroniser (section 5.3)
 
-Each crossing path is bounded by ``set_max_delay -ignore_clock_latency``
-at the shorter of its two periods and has its hold check removed by
-``set_false_path -hold``. All crossings touch the core, so each bound
-is 888.9 ps. At the shorter period no bit of a Gray pointer can be later
-than one step of the pointer, so the destination never samples a value
-two steps apart. Each reset input is bounded at the period of the domain
-that samples it. The same exceptions are in both modes, because in shift
-mode the functional paths between domains still exist in the netlist.
+In functional mode each crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` at the shorter of its two
+periods and has its hold check removed by ``set_false_path -hold``. All
+crossings touch the core, so each bound is 888.9 ps. At the shorter
+period no bit of a Gray pointer can be later than one step of the
+pointer, so the destination never samples a value two steps apart. Each
+reset input is bounded at the period of the domain that samples it.
+
+In shift mode ``scan_clk`` is the only clock, so the paths between
+domains are timed as ordinary paths of that clock. The reset inputs are
+bounded at 3 ns and have their hold checks removed. The hold checks
+from the registers of one domain to the D pins of another domain's
+registers are removed, because with ``scan_en`` at 1 every scan
+flip-flop loads its scan input and ignores D. The chains stay inside one
+domain and keep their hold checks.
 
 5.2 FIFO sizes
 --------------
