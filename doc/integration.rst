@@ -419,7 +419,7 @@ segment, the supply whose regular strap is farther away has a strap
 0.8 um inside the end. The mesh below them is on M8, with 0.1 um straps
 at a pitch of 10.8 um, and via stacks join the M1 and M2 cell rails to
 M9. Each macro has its own M5 straps over its M4 supply pins, joined to
-M9 through M8. Signals use M1 to M7, so no chip wiring crosses the block.
+M9 through M8. Signals use M1 to M7.
 
 Static IR drop inside the block is at most 2% of the supply on each rail,
 14 mV at the typical corner of 0.7 V. It is computed at the power of the
@@ -493,13 +493,14 @@ netlist                    none of its own. The sign-off command's netlist check
 SPEF                       read by the port-timing script. Sign-off extracts afresh.
 =========================  ==============================================================
 
-The abstract obstructs each layer that the block uses over the whole
-layout, from the origin to 172.908 by 116.91 um, which holds every shape
-of the block. No wire of the chip may therefore cross the block on M1
-to M9. The chip reaches the signal pins on the block's edges from
-outside, and the M9 supply straps from above. The abstract depends on
-the outline and the pins only, so it does not change with the routing
-inside.
+The abstract is 173.988 by 116.91 um. It obstructs each layer that the
+block uses from the origin to 172.908 by 116.91 um, which holds every
+shape of the block, so no wire of the chip may cross that area on M1 to
+M9. The east 1.08 um of the abstract holds no shape and no pin and is
+open on every layer. The chip reaches the signal pins on the block's
+edges from outside, and the M9 supply straps from above. The abstract
+depends on the outline and the pins only, so it does not change with
+the routing inside.
 
 12.1 Port timing of the Liberty views
 -------------------------------------
