@@ -63,7 +63,7 @@ reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tx_fifo.u_entry[*].word_reg", "u_completion_fifo.u_entry[*].word_reg"]
-reason = "FIFO words are written before the write pointer moves and read only while the synchronised pointer shows them full"
+reason = "each FIFO word is written at the edge that steps the write pointer, the reader uses the word only once that pointer has passed its two-stage synchroniser, and the word path is bounded at the core period"
 
 # Reset, halt and drain states. Synthesis merges the registers that take
 # one state into one domain, so each echoed halt state survives in one of
