@@ -2,7 +2,7 @@ join_off_doc.patch
 Document part of the release 1.1 change (joins disabled by a register bit)
 
 diff --git a/doc/integration.rst b/doc/integration.rst
-index c18e5b3..1e40aea 100644
+index ba8a79a..39010ef 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -236,12 +236,29 @@ static input ``ring_node_id``. Packets pass through it with one
@@ -53,7 +53,7 @@ index c18e5b3..1e40aea 100644
  Each core chain runs east along the lower half of its band and back west
  along the upper half, so that both of its ends are at the west edge,
  beside the test pins. The link and ring chains run the same way over
-@@ -602,6 +629,12 @@ another thread count was not tried and may give another route, which
+@@ -604,6 +631,12 @@ another thread count was not tried and may give another route, which
  moves Liberty figures by about 1 ps and leaves the abstract as it is,
  since the abstract depends on the outline and the pins only.
  
@@ -67,7 +67,7 @@ index c18e5b3..1e40aea 100644
  ===============
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0acb227..bf1e413 100644
+index 0ac59a4..96ef01d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -216,16 +216,19 @@ live while that slot's read is pending.
@@ -153,7 +153,7 @@ index 0acb227..bf1e413 100644
  
  4 D2D link
  ==========
-@@ -364,6 +390,15 @@ reset until it sees its end. The credit count starts again from 0. A link
+@@ -368,6 +394,15 @@ reset until it sees its end. The credit count starts again from 0. A link
  reset during the drain that follows a core reset ends the drain, since
  every read in flight is lost with it.
  
@@ -169,7 +169,7 @@ index 0acb227..bf1e413 100644
  5.2 Core reset
  --------------
  
-@@ -442,8 +477,11 @@ the ring side has seen the reset.
+@@ -451,8 +486,11 @@ has seen the reset.
  6.3 Registers
  -------------
  
@@ -183,7 +183,7 @@ index 0acb227..bf1e413 100644
  Counters wrap, and a write of any value clears one. An event in the
  same cycle as the clear is counted, so the counter then reads 1. All registers are
  cleared by a core reset.
-@@ -467,6 +505,10 @@ cleared by a core reset.
+@@ -476,6 +514,10 @@ cleared by a core reset.
       - ``SCRATCH``
       - RW
       - no effect on the block
@@ -194,7 +194,7 @@ index 0acb227..bf1e413 100644
     * - 0x10
       - ``REQUESTS``
       - counter
-@@ -492,6 +534,48 @@ cleared by a core reset.
+@@ -501,6 +543,48 @@ cleared by a core reset.
       - counter
       - responses sent with ``rsp_error``
  
@@ -243,7 +243,7 @@ index 0acb227..bf1e413 100644
  7 Meeting on one address or resource
  ====================================
  
-@@ -503,23 +587,38 @@ meet on one line, bank entry, slot or queue.
+@@ -512,23 +596,38 @@ meet on one line, bank entry, slot or queue.
  
     * - Case
       - Outcome
@@ -286,7 +286,7 @@ index 0acb227..bf1e413 100644
       - both join one read, two responses in order
     * - No free slot
       - a miss waits, a request that joins does not wait for a slot
-@@ -533,3 +632,8 @@ meet on one line, bank entry, slot or queue.
+@@ -542,3 +641,8 @@ meet on one line, bank entry, slot or queue.
       - takes a new slot once the link is out of reset
     * - A register access during a core reset
       - error reply
@@ -296,7 +296,7 @@ index 0acb227..bf1e413 100644
 +   * - A write of ``CONTROL`` whose reply a ring reset loses
 +     - ``JOIN_OFF`` holds either value until the next write of ``CONTROL``
 diff --git a/doc/spec.rst b/doc/spec.rst
-index d95769c..6c865b3 100644
+index 62c5b6c..18dc706 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -256,11 +256,12 @@ bank word           otherwise                                        word bits 3
@@ -381,7 +381,7 @@ index d95769c..6c865b3 100644
  
  Stage W holds the bank, index, line and slot of the entry that C wrote,
  for one cycle, only for the comparison in stage P.
-@@ -526,6 +555,23 @@ progress or while it sees the core in reset. An access in progress when
+@@ -529,6 +558,23 @@ progress or while it sees the core in reset. An access in progress when
  the node sees the core reset also gets an error reply. The core half of
  the handshake is held in reset while the core sees the ring in reset.
  
@@ -405,7 +405,7 @@ index d95769c..6c865b3 100644
  4 Memories
  ==========
  
-@@ -965,19 +1011,23 @@ functional mode it follows that flip-flop and carries no meaning.
+@@ -975,19 +1021,23 @@ functional mode it follows that flip-flop and carries no meaning.
  ---------------
  
  A register group with an enable is clocked through ``rcu_clock_gate``,
@@ -431,7 +431,7 @@ index d95769c..6c865b3 100644
  ==================================  ===========================  ============================================
  
  7 Floorplan
-@@ -1456,8 +1506,9 @@ head-ready registers, which are in the response loop of section 9.1.
+@@ -1466,8 +1516,9 @@ head-ready registers, which are in the response loop of section 9.1.
  10.2 Sustained rates
  --------------------
  
@@ -443,7 +443,7 @@ index d95769c..6c865b3 100644
  
  * Requests. Each stage holds one request, each bank takes one read and
    one write in each cycle, and the queues, the free list and the transmit
-@@ -1476,3 +1527,12 @@ allocation to free, of 256 ns. The requesters can keep 32 x
+@@ -1486,3 +1537,12 @@ allocation to free, of 256 ns. The requesters can keep 32 x
  ``ORDER_DEPTH`` = 320 reads outstanding at 10, which sustains the full
  request rate for a mean time from request to response of up to 320 /
  1.125 GHz = 284 ns (171 ns at 6, 341 ns at 12).
