@@ -46,7 +46,8 @@ Release 1.1.1 adds bench cases only, for the review rows of the
 `JOIN_OFF` change (four extra bench runs, the new flip-flop in the
 reset simulation, a model case), and run r31 signed them off on the ECO
 database that run r30 builds. The head is later than 736d5a5 by that
-bench, the ECO configuration's list of extra runs and documents, none of
+bench, the ECO configuration's list of extra runs, the reason text of
+one crossing in both sign-off configurations and documents, none of
 which changes what `make signoff` builds.
 
 Releases 1.0.1 and 1.1 (run r28) are replaced: their clock trees read
