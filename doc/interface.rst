@@ -441,10 +441,10 @@ its reply leaves. A request for this node that arrives while an access
 is in progress, or while the core is in reset, is turned into an error
 reply in place: it leaves one cycle later as the matching reply kind
 with ``error`` set and data 0. A request for this node that arrives in
-the cycle in which a reply leaves is taken. The core reset is seen on
-the ring side up to three core edges and three ring edges after the pin
-changes, and a request that arrives within that window may get either
-outcome. An access that a core reset interrupts gets an error reply of
+the cycle in which the reply of an access leaves is taken, unless the
+core is in reset. The core reset is seen on the ring side up to three
+core edges and three ring edges after the pin changes, and a request
+that arrives within that window may get either outcome. An access that a core reset interrupts gets an error reply of
 its kind with data 0, which leaves as any reply does once the ring side
 has seen the reset.
 
