@@ -444,9 +444,9 @@ with ``error`` set and data 0. A request for this node that arrives in
 the cycle in which the reply of an access leaves is taken, unless the
 core is in reset. The core reset is seen on the ring side up to three
 core edges and three ring edges after the pin changes, and a request
-that arrives within that window may get either outcome. An access that a core reset interrupts gets an error reply of
-its kind with data 0, which leaves as any reply does once the ring side
-has seen the reset.
+that arrives within that window may get either outcome. An access that
+a core reset interrupts gets an error reply of its kind with data 0,
+which leaves as any reply does once the ring side has seen the reset.
 
 6.3 Registers
 -------------
