@@ -67,7 +67,7 @@ index ba8a79a..39010ef 100644
  ===============
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0ac59a4..96ef01d 100644
+index ab3f4ee..cab3b90 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -216,16 +216,19 @@ live while that slot's read is pending.
@@ -169,7 +169,7 @@ index 0ac59a4..96ef01d 100644
  5.2 Core reset
  --------------
  
-@@ -451,8 +486,11 @@ has seen the reset.
+@@ -451,8 +486,11 @@ which leaves as any reply does once the ring side has seen the reset.
  6.3 Registers
  -------------
  
