@@ -121,6 +121,11 @@ r31   20ba309, ECO           ECO        +12.4        0            +33.9     +7.5
       sign-off with the      sign-off   (sign-off)   (sign-off)   (sign-    FF               router  added, 0
       release 1.1.1 bench                                         off)                               moved
       on r29's ECO
+r32   0d7d05e (make          sign-off   +12.4        0            +33.9     +7.0   0         0       339.9 um2
+      signoff), release      (release   (sign-off)   (sign-off)   (sign-    FF               router  hold cells,
+      1.2 and its ECO        1.2 and                              off)      shift            0 DRC   3.86%; ECO
+      again                  ECO)                                                                    25 added,
+                                                                                                     0 moved
 ====  =====================  =========  ===========  ===========  ========  =====  ========  ======  ==============
 
 Row r03 gives the flow's own repair log (flow SDC, both corners), not a
@@ -170,6 +175,7 @@ stopped in the same pass. Each row's record follows below.
 * ``r27_join_off_eco.rst``: the release 1.1 ECO on release 1.0.1's database, the cause of the first run's setup miss, routing only the change, and its sign-off
 * ``r28_release_1_1.rst``: why the sign-off counted 184 rerouted nets, the route step that keeps release wires (run r27f), and run r28, the clean ``make signoff`` of release 1.0.1 and the release 1.1 ECO
 * ``r29_clock_slew_rule.rst``: why release 1.0.1's clock trees missed 60 ps of slew at SS, the tree step's slew rule, run r29, its full run from release 1.0.1's placement, run r30, the clean ``make signoff`` of release 1.2 and its ECO, and run r31, the ECO's sign-off with the release 1.1.1 bench
+* ``r32_repeat_run.rst``: run r32, the clean ``make signoff`` of 0d7d05e, which gave run r30's figures and views
 * ``releases.rst``: releases 1.0, 1.0.1, 1.1, 1.1.1 and 1.2, the runs that signed them off, the flow's repeatability and run times, and the RTL changes since the freeze
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),

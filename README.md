@@ -48,7 +48,11 @@ reset simulation, a model case), and run r31 signed them off on the ECO
 database that run r30 builds. The head is later than 736d5a5 by that
 bench, the ECO configuration's list of extra runs, the reason text of
 one crossing in both sign-off configurations and documents, none of
-which changes what `make signoff` builds.
+which changes what `make signoff` builds. Run r32, a clean `make
+signoff NUM_CORES=8 ROUTE_CORES=12` of 0d7d05e, ended "make signoff:
+release and ECO signed off" with both sign-off runs passing (30 and 31
+checks), every figure equal to run r30's and the committed views
+rebuilt byte for byte ([runs/r32_repeat_run.rst](runs/r32_repeat_run.rst)).
 
 Releases 1.0.1 and 1.1 (run r28) are replaced: their clock trees read
 84.8 ps of slew at SS, and the clock-tree script now fails them. The
