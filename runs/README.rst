@@ -175,7 +175,7 @@ stopped in the same pass. Each row's record follows below.
 * ``r27_join_off_eco.rst``: the release 1.1 ECO on release 1.0.1's database, the cause of the first run's setup miss, routing only the change, and its sign-off
 * ``r28_release_1_1.rst``: why the sign-off counted 184 rerouted nets, the route step that keeps release wires (run r27f), and run r28, the clean ``make signoff`` of release 1.0.1 and the release 1.1 ECO
 * ``r29_clock_slew_rule.rst``: why release 1.0.1's clock trees missed 60 ps of slew at SS, the tree step's slew rule, run r29, its full run from release 1.0.1's placement, run r30, the clean ``make signoff`` of release 1.2 and its ECO, and run r31, the ECO's sign-off with the release 1.1.1 bench
-* ``r32_repeat_run.rst``: run r32, the clean ``make signoff`` of 0d7d05e, which gave run r30's figures and views
+* ``r32_repeat_run.rst``: run r32, the clean ``make signoff`` of 0d7d05e, which gave run r30's recorded figures and views
 * ``releases.rst``: releases 1.0, 1.0.1, 1.1, 1.1.1 and 1.2, the runs that signed them off, the flow's repeatability and run times, and the RTL changes since the freeze
 
 The pictures ``sanok_rcu_placed.png`` (run r04, placed),

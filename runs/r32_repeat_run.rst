@@ -31,8 +31,10 @@ and the ECO's part::
   make eco-signoff-checks: every check passed
   make signoff: release and ECO signed off
 
-Every figure of both sign-off runs equals the one that runs/signoff.csv
-holds from run r30, which the ``record`` check compares. The abstract and
+The 19 figures of each configuration that runs/signoff.csv records from
+run r30 are equal in run r32, and the ``record`` check compares them. The
+other figures of the sign-off reports (about 90 in each) are not
+recorded, so they were not compared. The abstract and
 the three Liberty views, of the release and of the ECO, equal the
 committed ones byte for byte. Detailed routing again reached 0
 violations in pass 16, with one violation from pass 6 to pass 15, as in

@@ -51,8 +51,8 @@ one crossing in both sign-off configurations and documents, none of
 which changes what `make signoff` builds. Run r32, a clean `make
 signoff NUM_CORES=8 ROUTE_CORES=12` of 0d7d05e, ended "make signoff:
 release and ECO signed off" with both sign-off runs passing (30 and 31
-checks), every figure equal to run r30's and the committed views
-rebuilt byte for byte ([runs/r32_repeat_run.rst](runs/r32_repeat_run.rst)).
+checks), the 19 figures of each that runs/signoff.csv records from run
+r30 equal, and the committed views rebuilt byte for byte ([runs/r32_repeat_run.rst](runs/r32_repeat_run.rst)).
 
 Releases 1.0.1 and 1.1 (run r28) are replaced: their clock trees read
 84.8 ps of slew at SS, and the clock-tree script now fails them. The
