@@ -432,8 +432,9 @@ arrived. A request for this node is taken out of the ring, and its reply
 leaves later with kind 2 or 3, this node's number, the same address and,
 for a read, the data. A write reply and every error reply carry data 0.
 A reply leaves in the first cycle in which no packet is forwarded, and
-no earlier than five ``clk_ring`` cycles after its request arrived,
-counted as the forwarding delay of one cycle is.
+no earlier than five ``clk_ring`` cycles after its request arrived, or
+three for an access that a core reset interrupts, counted as the
+forwarding delay of one cycle is.
 
 The node holds one access at a time. An access is in progress from the
 cycle in which its request arrives to the cycle before the one in which

@@ -67,7 +67,7 @@ index ba8a79a..39010ef 100644
  ===============
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ab3f4ee..cab3b90 100644
+index cdaddd8..e26fe7e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -216,16 +216,19 @@ live while that slot's read is pending.
@@ -169,7 +169,7 @@ index ab3f4ee..cab3b90 100644
  5.2 Core reset
  --------------
  
-@@ -451,8 +486,11 @@ which leaves as any reply does once the ring side has seen the reset.
+@@ -452,8 +487,11 @@ which leaves as any reply does once the ring side has seen the reset.
  6.3 Registers
  -------------
  
@@ -183,7 +183,7 @@ index ab3f4ee..cab3b90 100644
  Counters wrap, and a write of any value clears one. An event in the
  same cycle as the clear is counted, so the counter then reads 1. All registers are
  cleared by a core reset.
-@@ -476,6 +514,10 @@ cleared by a core reset.
+@@ -477,6 +515,10 @@ cleared by a core reset.
       - ``SCRATCH``
       - RW
       - no effect on the block
@@ -194,7 +194,7 @@ index ab3f4ee..cab3b90 100644
     * - 0x10
       - ``REQUESTS``
       - counter
-@@ -501,6 +543,48 @@ cleared by a core reset.
+@@ -502,6 +544,48 @@ cleared by a core reset.
       - counter
       - responses sent with ``rsp_error``
  
@@ -243,7 +243,7 @@ index ab3f4ee..cab3b90 100644
  7 Meeting on one address or resource
  ====================================
  
-@@ -512,23 +596,38 @@ meet on one line, bank entry, slot or queue.
+@@ -513,23 +597,38 @@ meet on one line, bank entry, slot or queue.
  
     * - Case
       - Outcome
@@ -286,7 +286,7 @@ index ab3f4ee..cab3b90 100644
       - both join one read, two responses in order
     * - No free slot
       - a miss waits, a request that joins does not wait for a slot
-@@ -542,3 +641,8 @@ meet on one line, bank entry, slot or queue.
+@@ -543,3 +642,8 @@ meet on one line, bank entry, slot or queue.
       - takes a new slot once the link is out of reset
     * - A register access during a core reset
       - error reply
